@@ -1,0 +1,175 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by engineers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets and reported only faults
+that they could show. Every finding below was accepted, and the Specification
+carries its fix. The findings are grouped as ordinary operation (O), limits,
+errors and mode changes (L), and budgets (B). A run named in the last column is
+a testbench run (``+test=NAME``) unless the column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A write to burst A is accepted in cycle 0 and a read of A in cycle 1,
+       both check-cache hits, with the write data late. The write's check
+       bytes reach the update queue only after its data is encoded, about
+       cycle 5. The read finds nothing queued at cycle 3, captures the old
+       check word and decodes the new data with it.
+     - serious
+     - A write reserves its update-queue entry at cycle 1, and a read waits
+       on reserved entries as well as filled ones (ordering rule 2).
+     - ``hazards``, and the pipeline model's property that a read decodes
+       with the check word of its data's version (see Protocol models)
+   * - O2
+     - In a cold sequential stream the second request compares against tags
+       that the first has not yet written, so line X is allocated in both
+       ways. A write hit can also lose its line to a victim chosen in the
+       same cycle by an older miss.
+     - serious
+     - Hit or miss, victim choice and the pending-tag write happen together at
+       cycle 1, and a line stays pinned from the compare until every matching
+       request has made its cache access (rule 3).
+     - ``misses``, and the pipeline model's properties that a line holds one
+       way and a pinned line stays in the cache (see Protocol models)
+   * - O3
+     - A miss on Y evicts dirty line X, whose write-back takes 8 cycles to
+       gather. A read of X misses meanwhile, its fill is issued first, and the
+       fill reads the stale line from DRAM.
+     - serious
+     - A miss on a line in the write-back buffer, or whose write-back is not
+       yet issued, holds its fill until that write-back has been issued
+       (rule 4).
+     - ``misses``, and the message model's property that DRAM and the cache
+       hold the last written check bytes (see Protocol models)
+   * - O4
+     - In the reviewed plan, write beats left a fixed 3 cycles after they
+       arrived. A write-back
+       command that wins the slot between two scheduler writes is paired by
+       the PHY with the next write's beats. Copy writes and the second write
+       of a row being copied fail the same way.
+     - serious
+     - The write data buffer sends beats strictly in write-command order, and
+       a write command is issued only when its beats are buffered and next
+       (rule 9).
+     - the PHY model's pairing of write beats with commands in every run,
+       notably ``retire`` and ``misses``
+   * - O5
+     - Two read misses pin both ways of a set, and a write miss to that set
+       waits for a way. Updates for later writes to the pinned lines sit
+       behind it in an in-order update queue and keep the lines pinned, so
+       nothing moves.
+     - serious
+     - Only requests past cycle 1 hold queue entries and pins, and entries for
+       different lines retire out of order (rule 3).
+     - ``misses``, and the pipeline model's deadlock check (see Protocol
+       models)
+   * - O6
+     - A read capture and the read and write of a partial-write merge need
+       three accesses in two cycles on one single-port check-cache macro, so
+       both directions fall to two thirds of full rate.
+     - moderate
+     - Check words alternate between the two macros by burst address bit 0.
+       A stream whose bursts all share that bit still runs at two thirds, and
+       the Specification states it.
+     - ``workload`` (sequential partial writes at full rate), ``hazards``
+       (the same-parity case)
+   * - L1
+     - A core reset in mid-traffic loses beats owed to or by the PHY, or they
+       arrive after release. Every later write then lands one command off,
+       and a read just after release is handed a stale beat. With a
+       synchronous reset the registered ready is still high at the first
+       edge.
+     - serious
+     - ``rst_n`` also resets the scheduler and the PHY-side port, which the
+       integration notes require, and the asynchronously asserted reset gates
+       every valid and ready output.
+     - ``core_reset``
+   * - L2
+     - The 64x28 macros power up random and a synchronous reset cannot clear
+       them, so the first request after release can be remapped to a random
+       spare row. After a warm reset the retired rows are forgotten and their
+       old data is read back without an error.
+     - serious
+     - A 64-cycle sweep after each release, and an ``ENABLE`` bit that
+       software sets once it has programmed the bases and reloaded the retired
+       rows and the next-spare pointer.
+     - ``core_reset`` (reset, reload and read of a retired row)
+   * - L3
+     - During a slow copy, reads of bursts above the copy pointer still reach
+       the old row and are counted. The row crosses the threshold again and
+       gets a second entry in the same set.
+     - serious
+     - Copy reads and rows that hit the indirection table are not counted,
+       the queue refuses duplicates, and the engine refuses a row that already
+       has an entry.
+     - ``retire`` (a stuck bit in a burst read during its row's copy)
+   * - L4
+     - A set's pending bits sit behind a clock gate that opens only on a fill
+       or an update. Nothing fills during reset, so the bits survive it and the
+       set stays pinned for good.
+     - serious
+     - The clock-gate wrapper ORs the synchronized reset into its enable.
+     - ``core_reset`` (reset with fills in flight)
+   * - L5
+     - A core reset clears the core-side acknowledge and read data after the
+       first ``reg_clk`` synchronizer stage has seen the acknowledge, so
+       ``reg_ack`` rises with a wrong value.
+     - moderate
+     - Those core-side registers are reset by ``reg_rst_n`` only, and no new
+       register request is answered while ``rst_n`` is low.
+     - ``core_reset`` (core reset during a register read)
+   * - L6
+     - A fifth row that reaches the threshold while the retirement queue is
+       full is cleared and dropped, or is never matched again because its
+       count has passed the threshold.
+     - moderate
+     - The count is compared at or above the threshold, cleared only when the
+       queue accepts the row, and a full queue is reported.
+     - ``retire`` (five rows over threshold)
+   * - B1
+     - With M7 fed only at the north and south ends, 200 um apart, the SRAM
+       power alone (10.4 mW) drops 22 mV with the platform's default strap
+       widths and pitches, above the 21 mV limit.
+     - serious
+     - The SoC lands each rail on the M7 straps at points 50 um apart, and the
+       straps are sized from the 3% budget with the first synthesis's power,
+       band included.
+     - signoff's ir check with the M7 feed points as sources
+   * - B2
+     - In cycle 2 the macro read (240 ps with derate), tag compare, way
+       select, a 23-bit add of the spare base and a mux need 942 ps against
+       882 ps.
+     - moderate
+     - ``SPARE_BASE`` is a multiple of 256 rows, so the remapped row is a
+       concatenation.
+     - placed timing at SS
+   * - B3
+     - The storage that the plan lists is about 11,500 flops on its own and
+       about 12,500 with control. That needs about 6,500 um2 of cells and an
+       outline near 105 x 210 um, and the plan's budgets and outline were
+       smaller.
+     - moderate
+     - The budgets and the outline use these figures, and the outline is set
+       from the first synthesis with flops at their scan size.
+     - the cell and flop count of the first synthesis
+   * - B4
+     - 410 ps outside plus 450 ps inside with 5% derate is 882.5 ps, over the
+       882 ps left after uncertainty, with nothing for port-register skew.
+     - minor
+     - At most 420 ps inside on the scheduler side and 464 ps on the PHY
+       side, counted from the mean clock arrival.
+     - signoff's timing with the port budgets
+   * - B5
+     - Pins on the north edge cannot use the horizontal layers M4 and M6.
+     - minor
+     - North-edge pins use M5.
+     - the floorplan check in CI

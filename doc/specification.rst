@@ -1,0 +1,731 @@
+Specification
+=============
+
+Overview
+--------
+
+``iecc`` is the inline-ECC and row-retirement data path of one LPDDR5X
+controller. It sits between the controller's scheduler and its PHY-side port
+and moves one 256-bit beat per cycle in each direction. LPDDR5X has no
+side-band ECC, so every 64-bit lane of data is protected by a (72,64) SEC-DED
+code whose check bytes are kept in a carved-out region of the same DRAM. Rows
+that collect too many corrected errors are copied to spare rows and remapped.
+The SoC places the block four times, once for each controller.
+
+A write passes through the encoders on its way to the PHY, and its check bytes
+are written into a check-byte cache that is backed by the carve-out. A read
+waits in a hold buffer until its check word has been captured, and is
+corrected on its way out. Each corrected or uncorrectable beat is logged, and
+errors are counted per row in an error counter cache. A row over its threshold
+is copied to a spare row by the copy engine and remapped through an
+indirection table.
+
+The block is implemented flat on ASAP7 with the metal stack cut to M1 to M7,
+at 1.1 GHz. It is planned at about 50,000 placed cells and has ten SRAM
+macros. The ports,
+registers, check code and the outcomes where requests meet are specified in
+Interface and are not repeated here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - enters at
+     - clocks
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - middle of the east edge
+     - the whole core, including the core side of the register bridge
+   * - ``reg_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - north edge
+     - the ``reg_clk`` side of the register bridge
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC clocks
+     - use
+   * - ``func``
+     - ``clk`` at 0.909 ns, ``reg_clk`` at 5.0 ns
+     - normal operation
+   * - ``shift``
+     - ``clk`` and ``reg_clk``, both 10 ns
+     - scan shift at 100 MHz with ``scan_en`` high
+
+The two clocks meet only in the register bridge. It carries a four-phase
+handshake, and each signal that crosses is taken through a two-flop
+synchronizer (``iecc_sync``). The crossing paths, and the paths from the two
+asynchronous reset inputs, are bounded as stated in Timing budgets.
+
+``rst_n`` and ``reg_rst_n`` are each asserted asynchronously and released
+through their own two-flop reset synchronizer (``iecc_reset_sync``). These four
+flops are the only ones with an asynchronous clear. All other flops take a
+synchronous reset from the synchronizer's output, because ASAP7 has no scan
+flop with an asynchronous reset. The clock-gate wrapper (``iecc_clock_gate``)
+ORs the synchronized reset into its enable. Gated flops are therefore clocked
+during reset and see it. The output of the ``rst_n`` synchronizer also gates
+all valid and ready outputs of the scheduler and PHY-side ports. These outputs
+fall as soon as ``rst_n`` falls, so nothing is accepted at the first edge after
+it. This gate is the only logic between an output register and its port.
+
+A core reset clears all flops of the core, including the check-cache tags and
+dirty bits, the read tracker, the queues and the error log. It does not clear
+the macros. The hold-buffer and check-cache macros keep stale contents that
+nothing reads, because the pointers and tags that address them are cleared.
+The six 64x28 macros are swept to invalid after release, one set in each of
+64 cycles and in all six at once. The block then waits for ``ENABLE``. The
+acknowledge and read-data registers on the ``clk`` side of the bridge are reset
+by ``reg_rst_n``, which reaches that side through a synchronizer, and not by
+``rst_n``. What each reset alone does at the ports is specified in Interface,
+section Resets.
+
+Address map and check carve-out
+-------------------------------
+
+The fields of the burst address, the layout of a check line and the place of
+the spare rows are given in Interface, section Addresses. Check bytes take
+one eighth of the data that they protect. With all 16 GiB of a controller in
+use, about 14.2 GiB holds data and about 1.78 GiB holds its check lines
+(14.2 + 14.2 / 8 = 16). The check lines that would cover the carve-out
+itself are never used. The spare pool is 256 rows of 2 KiB (512 KiB), and its
+check bytes lie in the check region like those of any other row.
+
+Because ``SPARE_BASE`` is a multiple of 256 rows, a remapped row is the
+concatenation of ``SPARE_BASE[22:8]`` and the 8-bit spare index and needs no
+adder.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - unit
+     - contents
+     - memories
+   * - lane datapath, four copies
+     - write input and output registers, SEC-DED encoder, read staging,
+       SEC-DED decoder in two stages (syndrome, then correction)
+     - none
+   * - request pipeline
+     - input skid buffer, remap lookup, hazard checks, command arbiter for
+       scheduler, fill, write-back and copy commands
+     - none
+   * - indirection table
+     - 256 entries, 4-way over 64 sets. An entry is a valid bit, a 17-bit
+       tag, an 8-bit spare index and a 2-bit state.
+     - four ``fakeram7_64x28`` (64 words of 28 bits, 14.63 x 6.0 um), one
+       per way
+   * - check-byte cache
+     - ``CHECK_LINES`` lines of 64 B, 2-way, write-back, write-allocate,
+       LRU. Tags, valid, dirty and pending bits are flops. Check words are
+       interleaved over the two macros by burst address bit 0, with both ways
+       in each macro. The write-back buffer holds one victim line.
+     - two ``fakeram_256x64`` (256 words of 64 bits, 16.72 x 42.0 um)
+   * - read tracker
+     - one entry per outstanding PHY read (kind, cache set and way), and the
+       captured check word of each data read. A data read's hold-buffer line
+       follows from its order, and the entry keeps no line number.
+     - flops, 64 data entries
+   * - read hold buffer
+     - FIFO of 64 lines in PHY return order. Macro 0 holds lanes 0 and 1 of
+       both beats of a line, macro 1 lanes 2 and 3.
+     - two ``fakeram7_64x256`` (64 words of 256 bits, 33.25 x 46.8 um)
+   * - error counter cache
+     - 128 rows, 2-way over 64 sets. An entry is a valid bit, a 17-bit tag and
+       a 10-bit count.
+     - two ``fakeram7_64x28``, one per way
+   * - error log
+     - 16 entries and the lost count
+     - flops
+   * - copy engine
+     - one row copy at a time, copy pointer, next-spare pointer, retirement
+       queue of four rows that refuses duplicates
+     - flops
+   * - write data buffer
+     - encoded scheduler beats waiting for their write command, the replay of
+       a write that goes to both rows, and the copy burst buffer
+     - flops, 8 beats and 2 copy beats
+   * - register bank and bridge
+     - registers in the ``clk`` domain, four-phase crossing to ``reg_clk``,
+       ``ENABLE``, load and read-back of indirection entries and of the
+       next-spare pointer
+     - flops
+   * - wrappers
+     - ``iecc_sram_*`` around each macro, ``iecc_clock_gate`` around
+       ``ICGx1`` with its test enable on ``scan_en``, ``iecc_sync`` for
+       two-flop synchronizers
+     -
+
+Each macro has a single port. Its read data is valid in the cycle after an
+enabled read. Clock gates are placed through the wrapper on the wide data,
+staging and tag registers.
+
+Size
+----
+
+The flop count below is built from the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - storage
+     - basis
+     - flops
+   * - check-cache tags, valid, dirty and pending bits, LRU
+     - 64 x (20 + 3) + 32
+     - 1,504
+   * - captured check words in the read tracker
+     - 64 x 64
+     - 4,096
+   * - write data buffer
+     - 8 x (256 data + 32 check + 4 lane enables)
+     - 2,336
+   * - lane registers
+     - 4 x 466 (write in 65, write out 72, read in 64, line staging 64,
+       hold-buffer output 64, syndrome stage 72, read out 65)
+     - 1,864
+   * - error log
+     - 16 x 70 + 8
+     - 1,128
+   * - update queue
+     - 4 x 83 (check word, byte valid bits, set, way, word, state)
+     - 332
+   * - registers and bridge
+     - fields in Interface, handshake and synchronizers
+     - 220
+   * - **storage**
+     -
+     - **11,480**
+   * - read tracker kind, set and way
+     - 64 x 8
+     - 512
+   * - request pipeline, skid buffer, copy engine, counter bypass, sweep,
+       pointers and state machines
+     - estimate
+     - 500
+   * - **with control**
+     -
+     - **12,492**
+   * - write-back buffer (rule 4)
+     - 2 x 256
+     - 512
+   * - copy burst buffer
+     - 2 x 256
+     - 512
+   * - **total**
+     -
+     - **13,516**
+
+The storage and control rows make up the budgets' figures of about 11,500
+and 12,500 flops. The two one-burst buffers that keep internal writes apart
+from scheduler beats (section Write path) are not in those figures, and with
+them the block has about 13,500 flops, 8% above the budgets. The count takes
+the update queue at four entries, one for each write whose beats the write
+data buffer can hold. Each further entry costs about 83 flops.
+
+With the budgets' 12,500 flops and about two logic cells for each flop
+(codec, the selection of 64 captured check words, the write data buffer's
+selection and the hazard compares) the block synthesizes to about 37,000
+cells. All flops become scan flops. At 0.36 um2 for a scan flop
+(``SDFHx1``, 1.35 x 0.27 um) and about 0.08 um2 for an average logic cell,
+the standard cells take 12,500 x 0.36 + 24,500 x 0.08, or about 6,500 um2.
+The two one-burst buffers add about 370 um2 with little logic behind them.
+Placement adds tap and end cells (about 4,000 in 778 rows of 0.27 um, with
+taps every 25 um) and clock-tree, repair and hold buffers (about 8,500), which
+brings the placed count to about 50,000. All of these figures are estimates
+until the first synthesis and the first placement run, whose counts replace
+them in the run records.
+
+``CHECK_LINES`` is planned at 64, and 32 or 64 are accepted. Halving it
+removes 32 lines of tag state (1,504 flops fall to 784, since the tag gains a
+bit) together with their compare and update logic. The value is chosen after
+the first placement run as the one that comes nearest 50,000 placed cells,
+and the choice and its counts are recorded in the run records.
+
+Pipelines
+---------
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+Cycles are counted from the edge at which ``sch_req`` is accepted (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 1
+     - The indirection set is presented to the four indirection macros. The
+       check-cache tags are compared, hit or miss and the victim are decided,
+       and the pending tag is written, so the next request sees the new tags.
+       A write reserves its update-queue entry.
+   * - 2
+     - The indirection macros' data is compared with the 17-bit tag in all
+       four ways, one way is selected and the remapped row is registered.
+   * - 3
+     - The row is compared with the copy pointer, hazards are checked, the
+       check word of a read hit is read from its cache macro, and commands
+       are arbitrated.
+   * - 4
+     - ``phy_cmd_valid`` is driven from its register.
+
+Without contention a remapped command leaves 4 cycles after its request. The
+limit is 5 cycles, measured by the latency run.
+
+Write path
+~~~~~~~~~~
+
+A scheduler beat enters the lane input registers, is encoded, and waits in the
+write data buffer. The eight check bytes of a burst fill the update-queue entry
+that its request reserved at cycle 1. An entry writes its word into the check
+cache once the line is present. Entries for different lines retire out of
+order, and entries for one word retire in order. A write with all four lanes
+enabled on both beats writes its word blind. A partial write reads the old word
+and merges the enabled lanes' check bytes into it.
+
+Internal writes must never wait for room behind scheduler beats. Scheduler
+beats can arrive ahead of their requests and fill the write data buffer while
+a request at cycle 3 waits for a write-back or a copy write (rules 2, 4 and
+5). A victim therefore goes to the write-back buffer and a corrected copy
+burst to the copy burst buffer, each one burst deep and kept apart from the
+scheduler's beats. Beats leave for ``phy_wdata`` from all three in
+write-command order.
+
+Read path
+~~~~~~~~~
+
+Read beats enter the lane input registers. Beats of a fill are written into
+their way of the check cache. Beats of scheduler and copy reads are gathered
+into a line and written to the hold buffer once both have arrived. A line
+leaves the hold buffer in order once its check word has been captured, passes
+the syndrome and correction stages, and leaves through the output register.
+A scheduler read leaves on ``sch_rdata``, and a copy read goes to the encoder
+and the copy burst buffer. Read commands are issued only against free lines of
+the hold buffer. At one line every two cycles, 64 lines cover a read return
+time of up to 128 cycles (116 ns) without loss of rate.
+
+Hold-buffer slots
+~~~~~~~~~~~~~~~~~
+
+Each hold-buffer macro takes one write and one read every two cycles, which is
+the whole bandwidth of its port at one beat per cycle. A one-bit slot counter,
+running from reset, alternates the two slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - macro 0
+     - macro 1
+   * - write
+     - lanes 0 and 1 of the staged line
+     - lanes 2 and 3 of the staged line
+   * - read
+     - lanes 0 and 1 of the head line
+     - lanes 2 and 3 of the head line
+
+One line of staging on the write side holds a complete line until its slot,
+and one on the read side holds the second beat while the first leaves.
+
+Check-cache accesses and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One beat per cycle is 256 bits x 1.1 GHz = 35.2 GB/s in each direction. Two
+x16 channels at 8533 MT/s need 2 x 2 B x 8.533 GT/s = 34.1 GB/s, which this
+covers on check-cache hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - macro accesses
+   * - read (capture of its check word)
+     - 1
+   * - full write
+     - 1
+   * - partial write (read, merge, write)
+     - 2
+   * - fill or write-back of a line
+     - 4 on each macro
+
+At one beat per cycle each way, a read burst and a write burst arrive once in
+two cycles. Sequential streams alternate between the macros by burst address
+bit 0, so over four cycles each macro serves one read burst and one write
+burst. It takes (1 + 1) / 4 = 0.5 accesses a cycle with full writes and (1 + 2)
+/ 4 = 0.75 with partial writes. A stream of partial writes and reads whose
+bursts all share bit 0 puts 3 accesses in two cycles on one macro, 1.5 a cycle,
+and runs at two thirds of full rate.
+
+Misses cost more. A line covers 16 cycles of a sequential stream at full rate.
+A read stream's fill, a write stream's fill and the write-back of its dirty
+line add 12 accesses to each macro in those 16 cycles, so sequential streams
+that miss on each new line need about 1.25 accesses a cycle on each macro with
+full writes and run at about 80% of full rate (an estimate). The rate on misses
+is measured in the misses run and is not claimed.
+
+Ordering rules
+--------------
+
+These rules are the protocol between the request pipeline, the check cache,
+the read tracker, the write data buffer and the copy engine. They are
+model-checked as described in Protocol models, which also records what the
+models found and the choices made in writing them.
+
+#. The PHY executes commands in issue order. The block issues them in the
+   order that these rules decide.
+#. A read decodes with the check word of its data's version. The word is
+   captured when the read command is issued on a hit, or taken from the fill
+   data on a miss. A read whose word has a reserved or unapplied update-queue
+   entry waits at cycle 3 until the entry is applied. An update waits until
+   every older read of its line has captured its word.
+#. A line is pinned from the cycle-1 compare of any request that matched it
+   until that request has made its cache access, and while the line has a
+   pending fill, queued updates or uncaptured reads. A pinned line is never
+   chosen as a victim. A miss whose set has both ways pinned waits at
+   cycle 1. Only requests past cycle 1 pin a line or hold a queue entry, so the
+   queue cannot wait on a line that waits on the queue.
+#. A dirty victim is read into the write-back buffer before any fill data is
+   written into its way, and its write-back command is issued before the fill
+   command. A miss on a line that is still in the write-back buffer, or whose
+   write-back is not yet issued, holds its fill until that write-back has been
+   issued.
+#. A row copy from R to S proceeds burst by burst with a copy read of R.k,
+   correction and a copy write of S.k. The copy pointer moves past k when the
+   copy write of S.k is issued. Scheduler reads and writes of the row follow
+   the pointer as specified in Interface, section Errors and retirement.
+#. A burst with an uncorrectable lane is copied with its raw data and raw
+   check bytes, so it stays uncorrectable in the spare.
+#. A new indirection entry is written in a stolen request cycle, and the
+   copy's first read is issued after every request that looked the table up
+   before that write. Before it allocates, the engine looks the row up and
+   refuses one that already has an entry in any state.
+#. The copy engine takes every free request slot, and at least one in 16 when
+   the scheduler link is saturated.
+#. Write beats leave in write-command order. A scheduler write beat is held in
+   the write data buffer until its command has been issued, and
+   ``sch_wdata_ready`` falls when the buffer is full.
+
+Errors and retirement
+---------------------
+
+The decoder gives each lane of a beat an outcome and a syndrome. A beat with
+any corrected or uncorrectable lane writes one error-log entry with the
+physical burst address. The log's contents, the counting rules and the
+threshold are specified in Interface, section Errors and retirement.
+
+A scheduler read burst that is counted updates the error counter cache for its
+physical row. Both ways of the row's set are read from the two counter macros,
+the tags are compared, and the hit way is incremented or a way is allocated and
+written back. Because a burst can arrive before the previous update of its row
+has been written, a row's pending update is bypassed to its next event. A count
+at or above ``THRESHOLD`` offers the row to the retirement queue when
+``AUTO_RETIRE`` is set, and the counter entry is invalidated only when the
+queue accepts the row.
+
+The copy engine takes the oldest queued row and looks it up in the indirection
+table in a stolen request cycle. It refuses the row for the reasons listed in
+Interface, or else writes the new entry in another stolen cycle (rule 7) and
+copies the row's 32 bursts in order. A copy read passes the hold buffer and
+the decoder like a scheduler read. Its corrected data is encoded again and
+written to the spare burst as a full write, and its check word goes through
+the update queue like that of a full scheduler write. The entry's state
+becomes retired when the last copy write has been issued.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 5,043 um2 by their LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - 3,112.2
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404.5
+   * - ``fakeram7_64x28``
+     - 6
+     - 14.63 x 6.0
+     - 526.7
+
+With about 6,500 um2 of standard cells (section Size) at 52% starting
+utilization, the core needs (5,043 + 6,500) / 0.52 = 22,200 um2. A 2:1
+rectangle of that area is 105 um wide and 210 um tall. The final outline is
+set from the first synthesis, with flops at their scan size, and its figure is
+filled in from the run records.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - pins
+   * - west (long)
+     - M4, M6
+     - scheduler and PHY-side ports, 1,134
+   * - north (short)
+     - M5
+     - register port with ``reg_clk`` and ``reg_rst_n``, 79
+   * - east (long)
+     - M4, M6
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` at the
+       middle, 19
+
+The west edge carries 4 x 256 data bits, 32 + 4 + 4 mask and error bits and 70
+command and handshake pins (two 31-pin command links and four valid and ready
+pairs), 1,134 in all. Over about 210 um that is one pin per 0.185 um.
+Alternating M4 and M6, each layer carries a pin every 0.37 um, which is about
+one M4 track in eight (48 nm pitch) and one M6 track in six (64 nm pitch). The
+M6 tracks under the supply straps at the edge are not used for pins.
+
+The west-edge pins follow the abutting neighbours' byte-lane order, which lets
+each byte cross the boundary without turning. They run south to north in 32
+byte-lane groups. Group b holds byte b of ``sch_wdata_data``,
+``phy_wdata_data``, ``phy_rdata_data`` and ``sch_rdata_data`` and bit b of
+``phy_wdata_mask``. The groups of lane n also hold ``sch_wdata_mask[n]`` and
+``sch_rdata_error[n]``. The command links and all handshakes sit between bytes
+15 and 16, where the request path leaves the band. A group is about 6.2 um
+tall. The order is written down in one file and placed by a script.
+
+Band and macros
+~~~~~~~~~~~~~~~
+
+A band about 30 um deep behind the west edge holds the four lane datapaths,
+lane 0 in the south. Each lane gathers its 72 bits along the edge inside the
+band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - macros
+     - place
+     - orientation
+   * - two ``fakeram7_64x256`` (hold buffer)
+     - right behind the band (x about 30 to 63 um), each centred on the two
+       lanes that it serves, near y = 49 um and y = 161 um
+     - R0, pins facing west
+   * - two ``fakeram_256x64`` (check cache)
+     - middle of the east half, beside the captured check words and the
+       request control
+     - R0, pins facing west
+   * - six ``fakeram7_64x28`` (indirection, error counter)
+     - along the east edge
+     - R0, pins facing west
+
+The gap of about 64 um between the hold-buffer macros carries the request
+path and the check-byte wires to the centre. The register bank and bridge sit
+under the north edge. The strip east of the hold-buffer macros is about 42 um
+wide and holds both the check-cache macros and the column of 64x28 macros, so
+it is the densest region after the band. Its congestion is to be measured in
+the first placement run.
+
+Clocking
+--------
+
+The ``clk`` tree starts at the middle of the east edge. The port registers
+along the west edge are balanced to within 30 ps of their mean arrival, and the
+port budgets count from that mean. The macros' clock pins are hung on the
+register tree after clock tree synthesis, each on the branch that clocks the
+registers that it talks to. The clock gates sit beside the flops that they
+drive. The ``reg_clk`` tree serves only the ``reg_clk`` side of the bridge
+under the north edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the cell rows, M5 straps, M6 straps and M7
+straps. The M7 straps are the block's supply pins. The macros' supply pins are
+on M4 and are reached by the M5 straps. Nothing is drawn above M7.
+
+The static IR-drop limit is 3% of 0.7 V, 21 mV per rail at the typical
+corner. The SoC lands each rail on the M7 straps at points 50 um apart, and
+the IR analysis uses those points as its sources. The integration notes
+require it, because a supply fed only at the ends of the block fails the limit
+on the SRAMs' load alone (Design review, finding B1). The 21 mV is counted
+from the landing points. Any drop in the SoC's grid ahead of them adds to it
+and is outside this budget.
+
+The SRAMs are taken at their estimated power of 2 x 2.0 + 2 x 2.0 + 6 x 0.4 =
+10.4 mW (14.9 mA at 0.7 V). The logic power is to be measured from the first
+synthesis with the activity of the workload run. Strap widths and pitches are
+sized from the 3% budget with that total, band included. The band's M6 pitch
+is widened to free signal tracks only as far as the budget allows.
+
+Scan
+----
+
+The design is full scan apart from the four reset-synchronizer flops. There
+are eight chains, stitched after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+   * - ``scan_in[6:0]`` to ``scan_out[6:0]``
+     - ``clk``
+     - about 1,800 flops each (estimate)
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``reg_clk``
+     - the ``reg_clk`` side of the bridge
+
+No chain crosses between clocks. ``scan_en`` drives the test enable of all
+clock gates, and gated flops shift as well. In the ``shift`` mode both clocks
+run at 100 MHz. The chain lengths are to be measured after scan insertion.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - item
+     - budget
+     - derivation
+   * - ``clk`` cycle at SS, 0.63 V, 100 C
+     - 840 ps
+     - 909 ps less 27 ps setup uncertainty is 882 ps. Cells and nets carry a
+       5% late derate, so 882 / 1.05 = 840 ps of underated delay.
+   * - macro clock to output
+     - 240 ps
+     - 218 ps with the 10% derate of a typical-only view (estimate)
+   * - macro setup and hold
+     - 55 ps
+     - 50 ps with the 10% derate (estimate)
+   * - hold
+     - 8 ps uncertainty
+     - checked at SS and FF
+   * - scheduler ports
+     - 420 ps inside
+     - (882 - 410 - 30) / 1.05 = 420.9 ps, for 410 ps outside and 30 ps of
+       port-register spread, taken as 420 ps
+   * - PHY-side ports
+     - 464 ps inside
+     - (882 - 365 - 30) / 1.05 = 463.8 ps, for 365 ps outside, taken as
+       464 ps
+   * - register port
+     - 2.0 ns outside each way
+     - (5,000 - 27 - 2,000 - 30) / 1.05 = 2,803 ps inside
+   * - crossings
+     - 0.909 ns
+     - ``set_max_delay`` of one core period, without a hold check, also on
+       paths from ``rst_n`` and ``reg_rst_n``
+   * - Vt
+     - SLVT at most 32% of cells
+     - LVT otherwise
+
+The inside budgets count from the mean clock arrival at the port registers.
+Each exception in the constraints carries a written reason.
+
+The tightest internal path is the remap in cycle 2. It runs from the
+indirection macros through the 4-way 17-bit compare, the valid and state
+qualification, the way select of the spare index, and the concatenation and
+selection of the remapped row into its register. Of the 882 ps, the macro takes
+240 ps and the register's setup about 30 ps (``SDFHx1`` at SS), which leaves
+612 ps, or 583 ps underated, for about nine gate levels and the wire. LVT gates
+take 25 to 35 ps a level at SS and light load in the kit's tables. The gates
+therefore need about 225 to 315 ps and about 270 ps remain for the wire from
+the east-edge macros. This is an estimate, because the macro figures rest on a
+typical-only view. The path is checked in placed timing at SS. Paths into the
+macros must meet the 55 ps hold figure, and the hold buffers that this needs
+are counted in section Size.
+
+Verification
+------------
+
+A transaction-level reference model follows this specification and
+Interface. The self-checking testbench drives both sides of the block with a
+DRAM model behind the PHY-side port and scores each read against the
+reference model. The PHY model pairs write beats with write commands as the
+PHY does and checks the memory contents in all runs. A run is chosen with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - stimulus
+     - checked
+   * - ``workload``
+     - sustained reads and writes at one beat per cycle each way on
+       check-cache hits, sequential partial writes included
+     - ``FIGURE read_gbps`` and ``FIGURE write_gbps`` at 35.2 GB/s or more,
+       activity for power
+   * - ``latency``
+     - single requests with the block otherwise idle
+     - ``FIGURE remap_latency_cycles`` at 5 or less
+   * - ``misses``
+     - cold sequential streams, set conflicts, a dirty line evicted and read
+       back at once, write-backs between scheduler writes
+     - fills, write-backs and their order, rate on misses
+   * - ``hazards``
+     - write then read of one burst in consecutive cycles with late write
+       data, same-parity partial writes with reads
+     - check-word version, the two-thirds rate
+   * - ``errors``
+     - single and double bit errors in every lane and check bit, log overflow
+     - corrections, ``sch_rdata_error``, log and interrupts
+   * - ``retire``
+     - rows over threshold with traffic during the copy, a stuck bit read
+       during its row's copy, five rows over threshold
+     - remapping, copy pointer, refusals, full queue
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic with fills in flight and during a
+       register read, reload of retired rows, an access in the first cycle
+       after release
+     - the outcomes in Interface, section Resets
+   * - ``reg_port``
+     - every register, unmapped words, ``reg_rst_n`` alone during an access,
+       an access in the first cycle after release
+     - register map and bridge
+   * - ``random``
+     - constrained random traffic with errors and register accesses
+     - scoreboard against the reference model
+
+The ordering rules are model-checked in Murphi in one model of the messages and
+one of the request pipeline cycle by cycle, before the check cache, read
+tracker and copy engine are written. ``make model`` runs them outside CI.
+Their properties, what they leave out, and the bench tests made from their
+counterexamples are listed in Protocol models.
+
+Sign-off is the ``signoff`` command with the configuration for ``iecc``. CI
+runs its lock, design and bench groups on every landing (mutants once the
+testbench passes, coverage from RTL freeze), the flow through global placement,
+the early check on the placed database, and a check of the placed design
+against the floorplan and scan targets. ``make signoff`` rebuilds the block
+from a clean checkout to GDS and runs all checks, together with the project's
+own scripts: a scan shift simulation through every chain, a four-state
+simulation (Icarus) in which no control output is unknown after reset, a check
+of the routed GDS for shapes on M8, M9, V7 and V8, and each target that the
+command does not measure. Timing is signed off in both modes at SS, TT and FF.
+Figures in this specification that are not derived here are to be measured
+in the runs that their text names, and the results are kept in the run records.
