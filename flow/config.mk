@@ -1,0 +1,69 @@
+IECC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+IECC_FLOW := $(IECC_ROOT)/flow
+
+export DESIGN_NAME = iecc
+export DESIGN_NICKNAME = iecc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(IECC_ROOT)/build/platform/asap7_m7
+export FLOW_VARIANT = base
+
+# cells and corners
+# LVT comes first, so flops, clock buffers and tie cells are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+IECC_MACROS = fakeram7_64x28 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(IECC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(IECC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# synthesis
+IECC_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(IECC_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(IECC_ROOT)/,$(IECC_RTL))
+export SDC_FILE = $(IECC_ROOT)/constraints/iecc_flow.sdc
+export IECC_FUNC_SDC = $(IECC_ROOT)/constraints/iecc_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# The stock adder map (FAx1, HAxp5) makes slow carry chains on this kit, so
+# adders are mapped by ABC with the rest of the logic.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# 52% utilization of the first synthesis, with flops at their scan size and
+# the macros counted, on a 2:1 outline (scripts/outline_size.tcl)
+export DIE_AREA = 0 0 139.104 276.210
+export CORE_AREA = 1.08 1.08 138.024 275.130
+export IECC_FLOW_DIR = $(IECC_FLOW)
+export POST_FLOORPLAN_TCL = $(IECC_FLOW)/post_floorplan.tcl
+export IECC_PIN_ORDER = $(IECC_FLOW)/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(IECC_FLOW)/macros.tcl
+
+# Rows stop 5 um beside and 2 um above and below each macro, which keeps
+# cells out of the channel in front of the west-facing pins. Placement
+# blockages there instead would trap the row-end taps (DPL-0004).
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(IECC_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Timing repair before placement sees no wires, and at this size took over
+# ten minutes for little gain: the floorplan only strips synthesis buffers,
+# and repair starts with timing-driven placement.
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+
+# The routability mode took six rounds (about five minutes) to move the
+# estimated overflow from 0.49% to 0.29% of the tiles, so it is left out.
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
