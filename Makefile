@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 BUILD := build
 SIGNOFF := signoff run signoff/iecc.toml
 

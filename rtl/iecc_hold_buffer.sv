@@ -207,7 +207,8 @@ module iecc_hold_buffer (
   end
 
   // the control side pops only a ready line and keeps the buffer within 64 lines
-  always_ff @(posedge clk) begin
+  // sampled on the falling edge, since reset itself is unknown until the first rising edge
+  always @(negedge clk) begin
     if (!reset) begin
       pop_when_ready: assert (!pop || line_ready);
       no_overflow: assert (stored <= 7'd64);

@@ -1,0 +1,88 @@
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--results", required=True)
+parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--work", required=True)
+args = parser.parse_args()
+
+work = Path(args.work)
+shutil.rmtree(work, ignore_errors=True)
+work.mkdir(parents=True)
+results = Path(args.results)
+
+# each fault: the item that must fail, and the damage done to a copy of the placed database
+faults = {
+    "macro_orientation": """
+macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+macro.setPlacementStatus("PLACED")
+macro.setOrient("MY")
+""",
+    "pin_sides": """
+bterm = block.findBTerm("sch_req_valid")
+for bpin in list(bterm.getBPins()):
+    odb.dbBPin.destroy(bpin)
+bpin = odb.dbBPin.create(bterm)
+layer = block.getDataBase().getTech().findLayer("M5")
+x = block.getDieArea().xMax() // 2
+odb.dbBox.create(bpin, layer, x, block.getDieArea().yMax() - 100, x + 24, block.getDieArea().yMax())
+bpin.setPlacementStatus("PLACED")
+""",
+    "keepouts": """
+macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+cell = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE")
+box = macro.getBBox()
+cell.setLocation(box.xMax() + 10, box.yMin())
+""",
+    "scan_flops": """
+library = next(lib for lib in block.getDataBase().getLibs() if lib.findMaster("DFFHQNx1_ASAP7_75t_L"))
+flop = odb.dbInst.create(block, library.findMaster("DFFHQNx1_ASAP7_75t_L"), "plain_flop")
+flop.setLocation(block.getCoreArea().xMin(), block.getCoreArea().yMin())
+flop.setPlacementStatus("PLACED")
+""",
+    "outline": """
+die = block.getDieArea()
+block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + die.dy() // 4))
+""",
+}
+
+failures = 0
+for item, damage in faults.items():
+    damaged = work / f"{item}.odb"
+    script = work / f"{item}.py"
+    script.write_text(f"""import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, "{results / '3_3_place_gp.odb'}")
+block = database.getChip().getBlock()
+{damage}
+odb.write_db(database, "{damaged}")
+""")
+    made = subprocess.run(["openroad", "-python", "-exit", str(script)], capture_output=True, text=True)
+    if made.returncode != 0 or not damaged.exists():
+        print(f"FAIL {item}: the damaged copy could not be written\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
+        failures += 1
+        continue
+    checked = subprocess.run(["openroad", "-python", "-exit", "scripts/check_floorplan.py",
+                              "--floorplan", str(results / "2_floorplan.odb"), "--placed", str(damaged),
+                              "--tech-lef", args.tech_lef], capture_output=True, text=True)
+    caught = checked.returncode != 0 and re.search(rf"^FAIL {item}:", checked.stdout, re.M)
+    print(f"{'PASS' if caught else 'FAIL'} {item}: the check {'fails' if caught else 'does not fail'} on the damaged copy")
+    failures += not caught
+
+# a flow setting routed above M7
+config = work / "config.mk"
+config.write_text(re.sub(r"(?m)^(export\s+MAX_ROUTING_LAYER\s*=\s*).*$", r"\1M8", Path("flow/config.mk").read_text()))
+checked = subprocess.run(["openroad", "-python", "-exit", "scripts/check_floorplan.py",
+                          "--floorplan", str(results / "2_floorplan.odb"), "--placed", str(results / "3_3_place_gp.odb"),
+                          "--config", str(config), "--tech-lef", args.tech_lef], capture_output=True, text=True)
+caught = checked.returncode != 0 and re.search(r"^FAIL routing_layers:", checked.stdout, re.M)
+print(f"{'PASS' if caught else 'FAIL'} routing_layers: the check {'fails' if caught else 'does not fail'} with MAX_ROUTING_LAYER = M8")
+failures += not caught
+
+print(f"{len(faults) + 1 - failures} passed, {failures} failed")
+sys.exit(1 if failures else 0)
