@@ -1,0 +1,394 @@
+module iecc_request_pipeline (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        reset_n,
+
+  input  logic        enable,
+  input  logic        flush_start,
+  input  logic        flush_busy,
+  input  logic [14:0] spare_base,
+
+  input  logic        sch_req_valid,
+  output logic        sch_req_ready,
+  input  logic        sch_req_write,
+  input  logic [27:0] sch_req_addr,
+
+  // copy reads take free request slots
+  input  logic        copy_request_valid,
+  input  logic [27:0] copy_request_addr,
+  output logic        copy_request_taken,
+  output logic        copy_request_fired,
+  input  logic        copy_read_fired,
+  input  logic        copy_active,
+  input  logic [22:0] copy_row,
+  input  logic [5:0]  copy_pointer,
+  input  logic        copy_epoch,
+
+  // indirection table
+  input  logic        table_steal,
+  output logic        table_lookup_valid,
+  output logic [5:0]  table_lookup_set,
+  output logic [16:0] table_compare_tag,
+  input  logic        table_hit,
+  input  logic [1:0]  table_state,
+  input  logic [7:0]  table_spare,
+
+  // copy write entries
+  input  logic        copy_entry_valid,
+  input  logic [27:0] copy_entry_addr,
+  output logic        copy_entry_fire,
+
+  // check cache
+  output logic        cache_lookup_valid,
+  output logic [2:0]  cache_lookup_mode,
+  output logic [27:0] cache_lookup_addr,
+  output logic [8:0]  cache_lookup_old_word_id,
+  output logic [2:0]  cache_lookup_old_entry,
+  output logic        cache_lookup_fire,
+  input  logic        cache_lookup_ready,
+  input  logic [8:0]  cache_lookup_word_id,
+  input  logic [2:0]  cache_lookup_entry,
+  input  logic        cache_lookup_busy,
+  output logic        cache_hold_valid,
+  output logic [2:0]  cache_hold_entry,
+  output logic [8:0]  cache_query_word_id,
+  output logic [7:0]  cache_query_seq,
+  input  logic        cache_query_busy,
+  input  logic [7:0]  cache_lookup_seq,
+
+  // cycle-3 request to the arbiter
+  output logic        request_valid,
+  input  logic        request_accept,
+  output logic        request_write,
+  output logic        request_copy,
+  output logic        request_both,
+  output logic [27:0] request_addr,
+  output logic [27:0] request_second_addr,
+  output logic [8:0]  request_word_id,
+  output logic        request_uncounted,
+
+  input  logic        arbiter_empty,
+  output logic        pipeline_empty
+);
+
+  localparam int QUEUE = 3;
+
+  localparam logic [2:0] MODE_READ = 3'd0;
+  localparam logic [2:0] MODE_WRITE = 3'd1;
+  localparam logic [2:0] MODE_LATE_READ = 3'd2;
+  localparam logic [2:0] MODE_RETARGET = 3'd3;
+  localparam logic [2:0] MODE_TWIN = 3'd4;
+  localparam logic [2:0] MODE_COPY = 3'd5;
+
+  // input skid
+  logic        ready;
+  logic        accept;
+  logic        skid_valid;
+  logic        skid_write;
+  logic [27:0] skid_addr;
+  logic        skid_valid_next;
+
+  // cycle 1
+  logic        s1_valid;
+  logic        s1_write;
+  logic        s1_copy;
+  logic [27:0] s1_addr;
+  logic        s1_fire;
+  logic        s1_free;
+  logic        take_skid;
+  logic        take_port;
+  logic        take_copy;
+  logic [3:0]  copy_wait;
+
+  // cycle 2
+  logic        s2_valid;
+  logic        s2_write;
+  logic        s2_copy;
+  logic [27:0] s2_addr;
+  logic [8:0]  s2_word_id;
+  logic [2:0]  s2_entry;
+  logic [7:0]  s2_seq;
+  logic        s2_hazard;
+
+  // cycle 3 queue
+  logic        q_write [QUEUE];
+  logic        q_copy [QUEUE];
+  logic [27:0] q_addr [QUEUE];
+  logic [8:0]  q_word_id [QUEUE];
+  logic [2:0]  q_entry [QUEUE];
+  logic [7:0]  q_seq [QUEUE];
+  logic        q_hazard [QUEUE];
+  logic        q_hit [QUEUE];
+  logic        q_retired [QUEUE];
+  logic        q_copy_match [QUEUE];
+  logic        q_epoch [QUEUE];
+  logic [7:0]  q_spare [QUEUE];
+  logic [QUEUE-1:0] q_valid;
+  logic [1:0]  q_head;
+  logic [1:0]  q_tail;
+  logic [1:0]  q_count;
+  logic        q_push;
+  logic        q_pop;
+  logic        space;
+
+  assign sch_req_ready = ready & reset_n;
+  assign accept = sch_req_valid & sch_req_ready;
+
+  // slot choice: the skid is older than the port, and a waiting copy read
+  // gets at least one slot in 16
+  assign s1_free = !s1_valid | s1_fire;
+  assign take_copy = s1_free & copy_request_valid & !flush_busy
+                     & (!(skid_valid | accept) | copy_wait == 4'd15);
+  assign take_skid = s1_free & !take_copy & skid_valid;
+  assign take_port = s1_free & !take_copy & !skid_valid & accept;
+  assign copy_request_taken = take_copy;
+  assign copy_request_fired = s1_fire & s1_copy;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (take_skid) begin
+      skid_valid_next = accept;
+    end else if (accept && !take_port) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_write <= 1'b0;
+      skid_addr <= 28'd0;
+      copy_wait <= 4'd0;
+    end else begin
+      ready <= !skid_valid_next & enable & !flush_busy & !flush_start;
+      skid_valid <= skid_valid_next;
+      if (accept && !take_port) begin
+        skid_write <= sch_req_write;
+        skid_addr <= sch_req_addr;
+      end
+      if (!copy_request_valid || take_copy) begin
+        copy_wait <= 4'd0;
+      end else if (take_skid || take_port) begin
+        copy_wait <= copy_wait + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_valid <= 1'b0;
+      s1_write <= 1'b0;
+      s1_copy <= 1'b0;
+      s1_addr <= 28'd0;
+    end else begin
+      if (take_copy) begin
+        s1_valid <= 1'b1;
+        s1_write <= 1'b0;
+        s1_copy <= 1'b1;
+        s1_addr <= copy_request_addr;
+      end else if (take_skid) begin
+        s1_valid <= 1'b1;
+        s1_write <= skid_write;
+        s1_copy <= 1'b0;
+        s1_addr <= skid_addr;
+      end else if (take_port) begin
+        s1_valid <= 1'b1;
+        s1_write <= sch_req_write;
+        s1_copy <= 1'b0;
+        s1_addr <= sch_req_addr;
+      end else if (s1_fire) begin
+        s1_valid <= 1'b0;
+      end
+    end
+  end
+
+  // cycle 1: table set index, cache lookup
+  logic        late_pending;
+  logic        head_late;
+  logic        s1_lookup;
+  logic        copy_lookup;
+  logic [2:0]  head_mode;
+  logic [27:0] head_physical;
+  logic [8:0]  head_word_id_in;
+  logic [2:0]  head_entry_in;
+  logic        late_fire;
+
+  // the cache has one lookup port; remapped requests in cycle 3 and copy entries take it first
+  assign space = (2'(s2_valid) + q_count) <= 2'(QUEUE - 1);
+  assign table_lookup_valid = s1_valid;
+  assign table_lookup_set = s1_addr[10:5];
+  assign copy_lookup = !head_late & copy_entry_valid;
+  assign s1_lookup = !head_late & !copy_entry_valid & !late_pending;
+  assign s1_fire = s1_valid & s1_lookup & !table_steal & space & cache_lookup_ready;
+  assign copy_entry_fire = copy_lookup & cache_lookup_ready;
+
+  always_comb begin
+    cache_lookup_valid = s1_valid & s1_lookup;
+    cache_lookup_mode = s1_write ? MODE_WRITE : MODE_READ;
+    cache_lookup_addr = s1_addr;
+    cache_lookup_old_word_id = head_word_id_in;
+    cache_lookup_old_entry = head_entry_in;
+    if (head_late) begin
+      cache_lookup_valid = 1'b1;
+      cache_lookup_mode = head_mode;
+      cache_lookup_addr = head_physical;
+    end else if (copy_entry_valid) begin
+      cache_lookup_valid = 1'b1;
+      cache_lookup_mode = MODE_COPY;
+      cache_lookup_addr = copy_entry_addr;
+    end
+  end
+
+  assign cache_lookup_fire = s1_fire | late_fire | copy_entry_fire;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_valid <= 1'b0;
+      s2_write <= 1'b0;
+      s2_copy <= 1'b0;
+      s2_addr <= 28'd0;
+      s2_word_id <= 9'd0;
+      s2_entry <= 3'd0;
+      s2_seq <= 8'd0;
+      s2_hazard <= 1'b0;
+    end else begin
+      s2_valid <= s1_fire;
+      if (s1_fire) begin
+        s2_write <= s1_write;
+        s2_copy <= s1_copy;
+        s2_addr <= s1_addr;
+        s2_word_id <= cache_lookup_word_id;
+        s2_entry <= cache_lookup_entry;
+        s2_seq <= cache_lookup_seq;
+        s2_hazard <= s1_write & copy_read_fired & (s1_addr[4:0] == copy_pointer[4:0]);
+      end
+    end
+  end
+
+  // cycle 2: table compare, remapped row registered
+  logic s2_copy_match;
+
+  assign table_compare_tag = s2_addr[27:11];
+  assign s2_copy_match = table_hit & (table_state == 2'd2) & copy_active & (s2_addr[27:5] == copy_row);
+  assign q_push = s2_valid;
+
+  // a write that may go to the spare keeps its update entry from applying until cycle 3
+  assign cache_hold_valid = s2_valid & s2_write & table_hit & ((table_state == 2'd3) | s2_copy_match);
+  assign cache_hold_entry = s2_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      q_valid <= '0;
+      q_head <= 2'd0;
+      q_tail <= 2'd0;
+      q_count <= 2'd0;
+      for (int i = 0; i < QUEUE; i++) begin
+        q_write[i] <= 1'b0;
+        q_copy[i] <= 1'b0;
+        q_addr[i] <= 28'd0;
+        q_word_id[i] <= 9'd0;
+        q_entry[i] <= 3'd0;
+        q_seq[i] <= 8'd0;
+        q_hazard[i] <= 1'b0;
+        q_hit[i] <= 1'b0;
+        q_retired[i] <= 1'b0;
+        q_copy_match[i] <= 1'b0;
+        q_epoch[i] <= 1'b0;
+        q_spare[i] <= 8'd0;
+      end
+    end else begin
+      if (q_push) begin
+        q_write[q_tail] <= s2_write;
+        q_copy[q_tail] <= s2_copy;
+        q_addr[q_tail] <= s2_addr;
+        q_word_id[q_tail] <= s2_word_id;
+        q_entry[q_tail] <= s2_entry;
+        q_seq[q_tail] <= s2_seq;
+        q_hazard[q_tail] <= s2_hazard;
+        q_hit[q_tail] <= table_hit & !s2_copy;
+        q_retired[q_tail] <= table_hit & (table_state == 2'd3) & !s2_copy;
+        q_copy_match[q_tail] <= s2_copy_match & !s2_copy;
+        q_epoch[q_tail] <= copy_epoch;
+        q_spare[q_tail] <= table_spare;
+        q_tail <= (q_tail == 2'(QUEUE - 1)) ? 2'd0 : q_tail + 2'd1;
+      end
+      if (q_pop) begin
+        q_valid[q_head] <= 1'b0;
+        q_head <= (q_head == 2'(QUEUE - 1)) ? 2'd0 : q_head + 2'd1;
+      end
+      if (q_push) begin
+        q_valid[q_tail] <= 1'b1;
+      end
+      q_count <= q_count + 2'(q_push) - 2'(q_pop);
+    end
+  end
+
+  // cycle 3: copy pointer, hazards
+  logic        head_valid;
+  logic        head_write;
+  logic [27:0] head_addr;
+  logic [22:0] spare_row;
+  logic        below_pointer;
+  logic        to_spare;
+  logic        wait_update;
+  logic        wait_copy;
+  logic        copy_live;
+  logic        copy_over;
+
+  assign head_valid = q_count != 2'd0;
+  assign head_write = q_write[q_head];
+  assign head_addr = q_addr[q_head];
+  assign spare_row = {spare_base, q_spare[q_head]};
+  assign below_pointer = {1'b0, head_addr[4:0]} < copy_pointer;
+  // a match from a copy that has ended since cycle 2 counts as retired
+  assign copy_live = q_copy_match[q_head] & copy_active & (q_epoch[q_head] == copy_epoch);
+  assign copy_over = q_copy_match[q_head] & !copy_live;
+  assign to_spare = q_retired[q_head] | copy_over | (copy_live & !head_write & below_pointer);
+  assign cache_query_word_id = q_word_id[q_head];
+  assign cache_query_seq = q_seq[q_head];
+
+  // a request that reaches the spare row looks its check line up again, by the spare's address
+  assign head_late = head_valid & (to_spare | (head_write & copy_live));
+  assign head_physical = {spare_row, head_addr[4:0]};
+  assign head_word_id_in = q_word_id[q_head];
+  assign head_entry_in = q_entry[q_head];
+
+  always_comb begin
+    if (!head_write) begin
+      head_mode = MODE_LATE_READ;
+    end else if (copy_live) begin
+      head_mode = MODE_TWIN;
+    end else begin
+      head_mode = MODE_RETARGET;
+    end
+  end
+
+  // cycle 1 stays idle while a request that may need the spare's line is queued
+  always_comb begin
+    late_pending = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (q_valid[i] && (q_retired[i] || q_copy_match[i])) begin
+        late_pending = 1'b1;
+      end
+    end
+  end
+
+  // a read waits for older updates of its word; a write to the burst being copied waits for the copy write
+  assign wait_update = !head_write & (head_late ? cache_lookup_busy : cache_query_busy);
+  assign wait_copy = head_write & copy_live & q_hazard[q_head] & (copy_pointer == {1'b0, head_addr[4:0]});
+
+  assign request_valid = head_valid & !wait_update & !wait_copy & (!head_late | cache_lookup_ready);
+  assign q_pop = request_valid & request_accept;
+  assign late_fire = q_pop & head_late;
+  assign request_write = head_write;
+  assign request_copy = q_copy[q_head];
+  assign request_both = head_write & copy_live;
+  assign request_addr = to_spare ? {spare_row, head_addr[4:0]} : head_addr;
+  assign request_second_addr = {spare_row, head_addr[4:0]};
+  assign request_word_id = head_late ? cache_lookup_word_id : q_word_id[q_head];
+  assign request_uncounted = q_hit[q_head] | q_copy[q_head];
+
+  assign pipeline_empty = !skid_valid & !s1_valid & !s2_valid & (q_count == 2'd0) & arbiter_empty;
+
+endmodule

@@ -1,0 +1,138 @@
+module iecc_port_checks (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         reg_clk,
+  input logic         reg_rst_n,
+  input logic         sch_req_valid,
+  input logic         sch_req_ready,
+  input logic         sch_req_write,
+  input logic [27:0]  sch_req_addr,
+  input logic         sch_wdata_valid,
+  input logic         sch_wdata_ready,
+  input logic [255:0] sch_wdata_data,
+  input logic [3:0]   sch_wdata_mask,
+  input logic         sch_rdata_valid,
+  input logic         sch_rdata_ready,
+  input logic [255:0] sch_rdata_data,
+  input logic [3:0]   sch_rdata_error,
+  input logic         phy_cmd_valid,
+  input logic         phy_cmd_ready,
+  input logic         phy_cmd_write,
+  input logic [27:0]  phy_cmd_addr,
+  input logic         phy_wdata_valid,
+  input logic         phy_wdata_ready,
+  input logic [255:0] phy_wdata_data,
+  input logic [31:0]  phy_wdata_mask,
+  input logic         phy_rdata_valid,
+  input logic         phy_rdata_ready,
+  input logic         reg_req,
+  input logic         reg_ack,
+  input logic [31:0]  reg_rdata,
+  input logic         reg_error
+);
+
+  import iecc_tb_pkg::*;
+
+  // block outputs hold valid and payload until the transfer
+
+  property held(logic valid, logic ready);
+    @(posedge clk) disable iff (!rst_n) valid && !ready |=> valid;
+  endproperty
+
+  assert property (held(sch_rdata_valid, sch_rdata_ready))
+    else fail("sch_rdata_valid dropped before its transfer");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   sch_rdata_valid && !sch_rdata_ready |=> $stable(sch_rdata_data) && $stable(sch_rdata_error))
+    else fail("sch_rdata payload changed while waiting");
+  assert property (held(phy_cmd_valid, phy_cmd_ready))
+    else fail("phy_cmd_valid dropped before its transfer");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   phy_cmd_valid && !phy_cmd_ready |=> $stable(phy_cmd_write) && $stable(phy_cmd_addr))
+    else fail("phy_cmd payload changed while waiting");
+  assert property (held(phy_wdata_valid, phy_wdata_ready))
+    else fail("phy_wdata_valid dropped before its transfer");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   phy_wdata_valid && !phy_wdata_ready |=> $stable(phy_wdata_data) && $stable(phy_wdata_mask))
+    else fail("phy_wdata payload changed while waiting");
+
+  // the bench's own drivers keep the same rule
+
+  assert property (held(sch_req_valid, sch_req_ready))
+    else fail("bench dropped sch_req_valid");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   sch_req_valid && !sch_req_ready |=> $stable(sch_req_write) && $stable(sch_req_addr))
+    else fail("bench changed a waiting request");
+  assert property (held(sch_wdata_valid, sch_wdata_ready))
+    else fail("bench dropped sch_wdata_valid");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   sch_wdata_valid && !sch_wdata_ready |=> $stable(sch_wdata_data) && $stable(sch_wdata_mask))
+    else fail("bench changed a waiting write beat");
+
+  // outputs are known outside reset
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!$isunknown({sch_req_ready, sch_wdata_ready, sch_rdata_valid, phy_cmd_valid, phy_wdata_valid,
+                           phy_rdata_ready}))
+        else fail("a valid or ready output of the core is unknown");
+      if (sch_rdata_valid)
+        assert (!$isunknown({sch_rdata_data, sch_rdata_error})) else fail("sch_rdata payload is unknown");
+      if (phy_cmd_valid)
+        assert (!$isunknown({phy_cmd_write, phy_cmd_addr})) else fail("phy_cmd payload is unknown");
+      if (phy_wdata_valid)
+        assert (!$isunknown({phy_wdata_data, phy_wdata_mask})) else fail("phy_wdata payload is unknown");
+    end
+  end
+
+  // nothing is accepted or presented while rst_n is low, from the moment it falls
+
+  function automatic bit core_ports_quiet();
+    return !sch_req_ready && !sch_wdata_ready && !sch_rdata_valid && !phy_cmd_valid && !phy_wdata_valid
+        && !phy_rdata_ready;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      assert (core_ports_quiet())
+        else fail($sformatf("core port active in reset: req_ready %b wdata_ready %b rdata_valid %b cmd_valid %b wdata_valid %b phy_rdata_ready %b",
+                            sch_req_ready, sch_wdata_ready, sch_rdata_valid, phy_cmd_valid, phy_wdata_valid,
+                            phy_rdata_ready));
+  end
+
+  always @(negedge rst_n) begin
+    #(0.02);
+    assert (core_ports_quiet()) else fail("core port still active just after rst_n fell");
+  end
+
+  // no scheduler transfer before ENABLE is set
+
+  always @(posedge clk) begin
+    if (rst_n && !enable_requested)
+      assert (!sch_req_ready && !sch_wdata_ready)
+        else fail("scheduler port ready while ENABLE is clear");
+  end
+
+  // four-phase register handshake
+
+  logic reg_ack_seen = 1'b0;
+  logic reg_req_seen = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_ack && !reg_ack_seen)
+      assert (reg_req_seen) else fail("reg_ack rose with no request");
+    if (!reg_ack && reg_ack_seen && reg_rst_n)
+      assert (!reg_req_seen) else fail("reg_ack fell while reg_req was still high");
+    if (!reg_rst_n)
+      assert (!reg_ack) else fail("reg_ack high while reg_rst_n is low");
+    if (reg_ack && reg_rst_n)
+      assert (!$isunknown({reg_rdata, reg_error})) else fail("register read data unknown while reg_ack is high");
+    reg_ack_seen <= reg_ack;
+    reg_req_seen <= reg_req;
+  end
+
+  always @(negedge reg_rst_n) begin
+    #(0.02);
+    assert (!reg_ack) else fail("reg_ack still high just after reg_rst_n fell");
+  end
+
+endmodule

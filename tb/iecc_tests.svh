@@ -1,0 +1,760 @@
+// tests, included in iecc_tb
+
+// sustained hits, one beat per cycle each way
+task automatic test_workload();
+  addr_t read_base = 28'h001_0000;
+  addr_t write_base = 28'h001_0100;
+  int read_start;
+  int write_start;
+  int window = 2000;
+  real read_gbps;
+  real write_gbps;
+
+  configure_core();
+  enable_core();
+  phy_latency = 6;
+
+  // 32 lines read and 32 lines written fill both ways of every set
+  for (int i = 0; i < 256; i++) preload_burst(read_base + addr_t'(i), random_burst());
+  for (int i = 0; i < 256; i++) begin
+    read_burst(read_base + addr_t'(i));
+    write_burst(write_base + addr_t'(i), random_burst());
+  end
+  wait_quiet();
+
+  for (int k = 0; k < 1600; k++) begin
+    int i = k % 256;
+    logic [7:0] lanes = (k % 4 == 1) ? 8'h3C : (k % 4 == 2) ? 8'hA5 : 8'hFF;
+    read_burst(read_base + addr_t'(i));
+    write_burst(write_base + addr_t'(i), random_burst(), lanes);
+  end
+  repeat (400) @(posedge clk);
+  read_start = read_beats_seen;
+  write_start = write_beats_sent;
+  repeat (window) @(posedge clk);
+  read_gbps = real'(read_beats_seen - read_start) * 32.0 / (real'(window) * period_ns);
+  write_gbps = real'(write_beats_sent - write_start) * 32.0 / (real'(window) * period_ns);
+  $display("%0t steady window of %0d cycles: %0d read beats, %0d write beats", $time, window,
+           read_beats_seen - read_start, write_beats_sent - write_start);
+  $display("FIGURE read_gbps %0.3f", read_gbps);
+  $display("FIGURE write_gbps %0.3f", write_gbps);
+  if (read_beats_seen - read_start < window || write_beats_sent - write_start < window)
+    fail("sequential hits with partial writes do not run at one beat per cycle each way");
+  wait_quiet();
+
+  flush_cache();
+  compare_dram();
+  check_log(1);
+  check_registers();
+endtask
+
+// request to command on a hit
+task automatic test_latency();
+  row_t remapped_row = 23'h00_0123;
+  row_t spare = spare_row(SPARE_BASE_ROW, 8'd5);
+  addr_t base = 28'h000_4000;
+  int worst = 0;
+  string names [4] = '{"read hit", "full write hit", "partial write hit", "read hit on a retired row"};
+
+  configure_core();
+  write_register(REG_TABLE_INDEX, {24'd0, 2'd0, set_of_row(remapped_row)});
+  write_register(REG_TABLE_DATA, {4'd0, 1'b1, tag_of_row(remapped_row), 8'd5, STATE_RETIRED});
+  enable_core();
+  keep_history = 1;
+
+  for (int i = 0; i < 8; i++) preload_burst(base + addr_t'(i), random_burst());
+  read_burst(base);
+  read_burst(row_address(remapped_row, 5'd0));
+  wait_quiet();
+
+  for (int kind = 0; kind < 4; kind++) begin
+    request item;
+    addr_t expected_address;
+    int cycles = -1;
+    wait_quiet();
+    command_history.delete();
+    case (kind)
+      0: item = make_request(0, base + 28'd1, '0, '0, 0);
+      1: item = make_request(1, base + 28'd2, random_burst(), 8'hFF, -1);
+      2: item = make_request(1, base + 28'd3, random_burst(), 8'h96, -1);
+      default: item = make_request(0, row_address(remapped_row, 5'd1), '0, '0, 0);
+    endcase
+    // write beats go ahead so that both are buffered
+    if (item.write) item.hold_cycles = 8;
+    queue_request(item);
+    expected_address = (kind == 3) ? row_address(spare, 5'd1) : item.address;
+    wait_quiet();
+    foreach (command_history[i])
+      if (cycles < 0 && command_history[i].address == expected_address && command_history[i].write == item.write)
+        cycles = $rtoi((command_history[i].issued_at - item.accepted_at) / period_ns + 0.5);
+    if (cycles < 0) begin
+      fail($sformatf("%s: no command to %h", names[kind], expected_address));
+    end else begin
+      $display("%0t %s: %0d cycles from request to command", $time, names[kind], cycles);
+      if (cycles > worst) worst = cycles;
+      if (cycles > 5) fail($sformatf("%s takes %0d cycles from request to command, the limit is 5", names[kind], cycles));
+    end
+  end
+  $display("FIGURE remap_latency_cycles %0d", worst);
+
+  flush_cache();
+  compare_dram();
+  check_registers();
+endtask
+
+// misses, write-backs, set conflicts and capacity
+task automatic test_misses();
+  int fills [int];
+  addr_t cold_base = 28'h000_2000;
+
+  configure_core();
+  enable_core();
+  phy_gap_percent = 15;
+  phy_latency = 9;
+  keep_history = 1;
+
+  // cold sequential streams allocate each line once
+  for (int i = 0; i < 64; i++) preload_burst(cold_base + addr_t'(i), random_burst());
+  for (int i = 0; i < 64; i++) read_burst(cold_base + addr_t'(i));
+  for (int i = 0; i < 64; i++) write_burst(cold_base + 28'h40 + addr_t'(i), random_burst(), (i % 3 == 0) ? 8'h0F : 8'hFF);
+  wait_quiet();
+  foreach (command_history[i]) begin
+    int number = int'(command_history[i].address - CHECK_BASE_VALUE);
+    if (command_history[i].write || !in_carve_out(command_history[i].address)) continue;
+    if (fills.exists(number)) fills[number] = fills[number] + 1;
+    else fills[number] = 1;
+  end
+  for (int line = 0; line < 16; line++) begin
+    int number = int'(line_of(cold_base)) + line;
+    int count = 0;
+    if (fills.exists(number)) count = fills[number];
+    if (count != 1) fail($sformatf("cold stream: check line %h filled %0d times", number, count));
+  end
+  for (int i = 0; i < 64; i++) read_burst(cold_base + 28'h40 + addr_t'(i));
+  wait_quiet();
+
+  // a dirty line evicted and read back at once
+  for (int set = 0; set < 4; set++) begin
+    int x = 'h500 + set;
+    command_history.delete();
+    write_burst(line_address(x, 1), random_burst(), (set % 2 == 1) ? 8'h5A : 8'hFF);
+    if (set >= 2) write_burst(line_address(x, 6), random_burst());
+    read_burst(line_address(x + 32, 0));
+    read_burst(line_address(x + 64, 0));
+    read_burst(line_address(x, 1));
+    if (set >= 2) read_burst(line_address(x, 6));
+    wait_quiet();
+    begin
+      addr_t check_line = check_address(CHECK_BASE_VALUE, 25'(x));
+      int write_back = -1;
+      int fill_count = 0;
+      foreach (command_history[i]) begin
+        if (command_history[i].address != check_line) continue;
+        if (command_history[i].write && write_back < 0) write_back = i;
+        if (!command_history[i].write) begin
+          fill_count++;
+          if (fill_count == 2 && (write_back < 0 || i < write_back))
+            fail($sformatf("check line %h filled again before its write-back", x));
+        end
+      end
+      if (write_back < 0 || fill_count != 2)
+        fail($sformatf("check line %h: %0d fills and %s write-back, expected fill, write-back, fill", x, fill_count,
+                       write_back < 0 ? "no" : "a"));
+    end
+  end
+
+  // both ways pinned by misses, then a third line and updates to the pinned ones
+  for (int set = 0; set < 4; set++) begin
+    int p = 'h600 + 8 + set;
+    int q = p + 32;
+    int t = p + 64;
+    read_burst(line_address(p, 0));
+    read_burst(line_address(q, 0));
+    write_burst(line_address(t, 0), random_burst());
+    write_burst(line_address(p, 1), random_burst(), 8'h0F);
+    write_burst(line_address(q, 2), random_burst());
+    read_burst(line_address(p, 1));
+    read_burst(line_address(t, 0));
+    write_burst(line_address(t, 3), random_burst(), 8'hC3);
+    read_burst(line_address(q, 2));
+    read_burst(line_address(t, 3));
+  end
+  wait_quiet();
+
+  // three times the cache
+  for (int k = 0; k < 700; k++) begin
+    addr_t address = line_address('h1000 + random_below(192), random_below(8));
+    if (chance(50)) read_burst(address);
+    else write_burst(address, random_burst(), chance(33) ? 8'(random32() | 1) : 8'hFF);
+  end
+  wait_quiet();
+  keep_history = 0;
+
+  flush_cache();
+  compare_dram();
+  check_log(1);
+  check_registers();
+endtask
+
+// requests that meet on one burst, beat timing, and same-parity partial writes
+task automatic test_hazards();
+  addr_t base = line_address('h300, 0);
+  int read_start;
+  int write_start;
+  int window = 600;
+  real read_rate;
+  real write_rate;
+
+  configure_core();
+  enable_core();
+  phy_latency = 7;
+
+  for (int i = 0; i < 128; i++) preload_burst(base + addr_t'(i), random_burst());
+  for (int i = 0; i < 128; i++) read_burst(base + addr_t'(i));
+  wait_quiet();
+
+  // write then read of one burst, with the write data late
+  for (int k = 0; k < 12; k++) begin
+    addr_t address = base + addr_t'(5 * k);
+    write_burst(address, random_burst(), (k % 3 == 0) ? 8'h3C : 8'hFF, 10 + k % 4);
+    read_burst(address);
+  end
+  wait_quiet();
+  for (int k = 0; k < 6; k++) begin
+    addr_t address = base + addr_t'(64 + 3 * k);
+    write_burst(address, random_burst(), 8'hFF, 20);
+    read_burst(address);
+    write_burst(address, random_burst(), 8'h81, 2);
+    read_burst(address);
+  end
+  wait_quiet();
+
+  // read then write of one burst
+  for (int k = 0; k < 12; k++) begin
+    addr_t address = base + addr_t'(2 + 7 * k);
+    read_burst(address);
+    write_burst(address, random_burst(), (k % 2 == 0) ? 8'hF0 : 8'hFF);
+  end
+  wait_quiet();
+
+  // write beats well ahead of their requests, then after them
+  for (int k = 0; k < 8; k++) begin
+    request item = make_request(1, base + addr_t'(90 + k), random_burst(), 8'hFF, -1);
+    item.hold_cycles = 12;
+    queue_request(item);
+  end
+  for (int k = 0; k < 8; k++) write_burst(base + addr_t'(100 + k), random_burst(), 8'h6F, k % 4);
+  for (int k = 0; k < 8; k++) begin
+    read_burst(base + addr_t'(90 + k));
+    read_burst(base + addr_t'(100 + k));
+  end
+  wait_quiet();
+
+  // partial writes and reads that all share address bit 0
+  for (int k = 0; k < 700; k++) begin
+    read_burst(base + addr_t'(2 * (k % 32)));
+    write_burst(base + addr_t'(64 + 2 * (k % 32)), random_burst(), 8'h3C);
+  end
+  repeat (300) @(posedge clk);
+  read_start = read_beats_seen;
+  write_start = write_beats_sent;
+  repeat (window) @(posedge clk);
+  read_rate = real'(read_beats_seen - read_start) / real'(window);
+  write_rate = real'(write_beats_sent - write_start) / real'(window);
+  $display("%0t same-parity partial writes: %0.3f read and %0.3f write beats per cycle", $time, read_rate, write_rate);
+  if (read_rate < 0.62 || write_rate < 0.62)
+    fail("same-parity partial writes run below two thirds of full rate");
+  wait_quiet();
+
+  flush_cache();
+  compare_dram();
+  check_log(1);
+  check_registers();
+endtask
+
+// single and double bit errors, the log and the interrupt
+task automatic test_errors();
+  addr_t base = line_address('h700, 0);
+  logic [31:0] status;
+
+  configure_core(10'd1023, 7'h07);
+  enable_core();
+  phy_gap_percent = 10;
+
+  for (int n = 0; n < 48; n++) preload_burst(base + addr_t'(n), random_burst());
+
+  // one corrected lane per burst: every lane, both beats, both column weights, check bits
+  for (int n = 0; n < 16; n++) flip_data_bit(base + addr_t'(n), n % 2, (n / 2) % 4, (n * 11) % 56);
+  for (int n = 16; n < 24; n++) flip_data_bit(base + addr_t'(n), n % 2, (n / 2) % 4, 56 + n - 16);
+  for (int n = 24; n < 32; n++) flip_check_bit(base + addr_t'(n), (n - 24) % 2, ((n - 24) / 2) % 4, n - 24);
+
+  // uncorrectable lanes, and beats with several lanes in error
+  flip_data_bit(base + 28'd32, 0, 1, 3);
+  flip_data_bit(base + 28'd32, 0, 1, 40);
+  flip_data_bit(base + 28'd33, 1, 2, 10);
+  flip_check_bit(base + 28'd33, 1, 2, 5);
+  flip_check_bit(base + 28'd34, 0, 3, 0);
+  flip_check_bit(base + 28'd34, 0, 3, 7);
+  flip_data_bit(base + 28'd35, 1, 0, 60);
+  flip_data_bit(base + 28'd35, 1, 0, 2);
+  flip_data_bit(base + 28'd35, 1, 3, 33);
+  flip_data_bit(base + 28'd35, 0, 1, 63);
+  for (int lane = 0; lane < 4; lane++) begin
+    flip_data_bit(base + 28'd36, lane % 2, lane, lane);
+    flip_data_bit(base + 28'd36, lane % 2, lane, 57 + lane);
+  end
+
+  // sixteen corrected beats fill the log exactly
+  for (int n = 0; n < 16; n++) read_burst(base + addr_t'(n));
+  wait_quiet();
+  check_irq();
+  check_log(1);
+  read_register(REG_IRQ_STATUS, status);
+  if (status[0] !== 1'b1 || status[1] !== 1'b0) fail($sformatf("IRQ_STATUS %h after corrected errors only", status));
+  if (reg_irq !== 1'b1) fail("reg_irq low with CORRECTED enabled and set");
+  clear_irq(7'h7F);
+  check_irq();
+
+  // the rest overflow it
+  for (int n = 16; n < 37; n++) read_burst(base + addr_t'(n));
+  wait_quiet();
+  check_irq();
+  check_log(1);
+  read_register(REG_IRQ_STATUS, status);
+  if (status[2:0] !== 3'b111) fail($sformatf("IRQ_STATUS %h after overflowing the log", status));
+  clear_irq(7'h07);
+  check_irq();
+
+  // a stuck bit shows only where the written value differs
+  begin
+    addr_t stuck = base + 28'd40;
+    burst_t data = random_burst();
+    stick_data_bit(stuck, 0, 2, 20, 1'b1);
+    data[data_bit_position(0, 2, 20)] = 1'b0;
+    write_burst(stuck, data);
+    read_burst(stuck);
+    data[data_bit_position(0, 2, 20)] = 1'b1;
+    write_burst(stuck, data);
+    read_burst(stuck);
+    write_burst(stuck, random_burst(), 8'h0B);
+    read_burst(stuck);
+    read_burst(stuck);
+  end
+
+  // partial writes leave the other lanes' errors in place
+  write_burst(base + 28'd5, random_burst(), 8'h01);
+  read_burst(base + 28'd5);
+  write_burst(base + 28'd32, random_burst(), 8'h02);
+  read_burst(base + 28'd32);
+  write_burst(base + 28'd33, random_burst(), 8'hFF);
+  read_burst(base + 28'd33);
+  read_burst(base + 28'd24);
+  wait_quiet();
+  check_log(1);
+  check_irq();
+
+  flush_cache();
+  compare_dram();
+  check_registers();
+endtask
+
+// retirement, copies with traffic, queue limits and refusals
+task automatic test_retire();
+  row_t worn = 23'h00_0201;
+  row_t broken = 23'h00_0242;
+  row_t busy = 23'h00_0454;
+  row_t rows [5] = '{23'h00_048A, 23'h00_04CB, 23'h00_050C, 23'h00_054D, 23'h00_058E};
+  addr_t filler = line_address('h1200, 0);
+  logic [31:0] value;
+  int retired;
+
+  configure_core(10'd3);
+  enable_core(1);
+  phy_gap_percent = 10;
+
+  // a worn row with a stuck bit in its last burst
+  for (int k = 0; k < 32; k++) preload_burst(row_address(worn, 5'(k)), random_burst());
+  begin
+    burst_t data = dram.read(row_address(worn, 5'd31));
+    stick_data_bit(row_address(worn, 5'd31), 0, 1, 9, ~data[data_bit_position(0, 1, 9)]);
+  end
+  for (int i = 0; i < 3; i++) read_burst(row_address(worn, 5'd31));
+  wait_reads();
+
+  // reads and writes of the row while it is copied; the stuck burst must not count again
+  model.irq_may[IRQ_REFUSED] = 1;
+  for (int k = 0; k < 240; k++) begin
+    if (k % 30 == 0) read_burst(row_address(worn, 5'd31));
+    else if (k % 4 == 1) read_burst(row_address(worn, 5'(random_below(31))));
+    else if (k % 4 == 2) write_burst(row_address(worn, 5'(random_below(31))), random_burst(), chance(30) ? 8'h3C : 8'hFF);
+    else write_burst(row_address(worn, 5'((k / 4) % 31)), random_burst());
+  end
+  wait_quiet(200);
+  for (int k = 0; k < 32; k++) read_burst(row_address(worn, 5'(k)));
+  wait_quiet();
+  check_table_set(set_of_row(worn));
+  read_register(REG_REFUSED_ROW, value);
+  if (value != 0 && value != {6'd0, REFUSED_DUPLICATE, 1'b0, worn})
+    fail($sformatf("REFUSED_ROW %h after the worn row's copy", value));
+  model.refused_row = value[25:0];
+  check_register(REG_NEXT_SPARE);
+  check_log(0, 1);
+  check_irq();
+  clear_irq(7'h7F);
+
+  // an uncorrectable burst is copied raw
+  for (int k = 0; k < 32; k++) preload_burst(row_address(broken, 5'(k)), random_burst());
+  flip_data_bit(row_address(broken, 5'd5), 0, 2, 3);
+  flip_data_bit(row_address(broken, 5'd5), 0, 2, 44);
+  flip_data_bit(row_address(broken, 5'd9), 1, 0, 7);
+  write_register(REG_RETIRE_ROW, {9'd0, broken});
+  wait_quiet(200);
+  read_burst(row_address(broken, 5'd5));
+  read_burst(row_address(broken, 5'd9));
+  read_burst(row_address(broken, 5'd10));
+  wait_quiet();
+  check_table_set(set_of_row(broken));
+  check_log(0, 1);
+  check_irq();
+  clear_irq(7'h7F);
+
+  // five rows cross the threshold while a copy is running and the queue holds four
+  write_register(REG_THRESHOLD, 32'd1);
+  for (int r = 0; r < 5; r++) begin
+    for (int k = 0; k < 32; k++) preload_burst(row_address(rows[r], 5'(k)), random_burst());
+    flip_data_bit(row_address(rows[r], 5'd3), r % 2, r % 4, 17 + r);
+  end
+  for (int i = 0; i < 64; i++) read_burst(filler + addr_t'(i));
+  wait_quiet();
+  write_register(REG_RETIRE_ROW, {9'd0, busy});
+  for (int k = 0; k < 500; k++) begin
+    if (k % 6 == 5 && k < 30) read_burst(row_address(rows[k / 6], 5'd3));
+    else read_burst(filler + addr_t'(k % 64));
+  end
+  wait_reads();
+  read_register(REG_IRQ_STATUS, value);
+  if (!value[IRQ_QUEUE_FULL]) fail("five rows over threshold during a copy never found the queue full");
+  model.irq_may[IRQ_QUEUE_FULL] = 1;
+  wait_quiet(300);
+  // rows turned away are offered again at their next error
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int r = 0; r < 5; r++) read_burst(row_address(rows[r], 5'd3));
+    wait_quiet(300);
+  end
+  retired = 0;
+  for (int r = 0; r < 5; r++) begin
+    for (int way = 0; way < TABLE_WAYS; way++) begin
+      read_table_entry(set_of_row(rows[r]), way, value);
+      if (value[27] && value[26:10] == tag_of_row(rows[r]) && value[1:0] == STATE_RETIRED) retired++;
+    end
+    check_table_set(set_of_row(rows[r]));
+  end
+  if (retired != 5) fail($sformatf("%0d of the five rows over threshold were retired", retired));
+  check_table_set(set_of_row(busy));
+  check_register(REG_NEXT_SPARE);
+  check_log(0, 1);
+  check_irq();
+  clear_irq(7'h7F);
+  model.irq_may = '0;
+
+  // refusals: duplicate, spare row, full set, exhausted pool
+  begin
+    row_t crowded = 23'h00_01DE;
+    row_t last = 23'h00_0628;
+    row_t refused = 23'h00_0669;
+    write_register(REG_THRESHOLD, 32'd1023);
+    write_register(REG_RETIRE_ROW, {9'd0, worn});
+    repeat (60) @(posedge clk);
+    check_register(REG_REFUSED_ROW);
+    check_irq();
+    clear_irq(7'h7F);
+    write_register(REG_RETIRE_ROW, {9'd0, spare_row(SPARE_BASE_ROW, 8'd77)});
+    repeat (60) @(posedge clk);
+    check_register(REG_REFUSED_ROW);
+    check_irq();
+    clear_irq(7'h7F);
+    for (int way = 0; way < TABLE_WAYS; way++) begin
+      write_register(REG_TABLE_INDEX, {24'd0, 2'(way), set_of_row(crowded)});
+      write_register(REG_TABLE_DATA, {4'd0, 1'b1, 17'(100 + way), 8'(way), 2'd1});
+    end
+    write_register(REG_RETIRE_ROW, {9'd0, crowded});
+    repeat (60) @(posedge clk);
+    check_register(REG_REFUSED_ROW);
+    check_irq();
+    clear_irq(7'h7F);
+    write_register(REG_NEXT_SPARE, 32'hFF);
+    write_register(REG_RETIRE_ROW, {9'd0, last});
+    wait_quiet(200);
+    check_status_idle();
+    write_register(REG_RETIRE_ROW, {9'd0, refused});
+    repeat (60) @(posedge clk);
+    check_register(REG_REFUSED_ROW);
+    check_register(REG_NEXT_SPARE);
+    check_table_set(set_of_row(last));
+    check_table_set(set_of_row(refused));
+    check_irq();
+  end
+
+  flush_cache();
+  compare_dram();
+  check_registers();
+endtask
+
+// core reset in mid-traffic, during a register read, and reload of retired rows
+task automatic test_core_reset();
+  addr_t base = line_address('h800, 0);
+  row_t kept = 23'h00_0333;
+  logic [31:0] entry;
+  logic [31:0] spare_pointer;
+  int kept_way = -1;
+
+  configure_core();
+  enable_core();
+  phy_gap_percent = 20;
+  phy_latency = 10;
+
+  // fills in flight when the reset arrives
+  for (int k = 0; k < 160; k++) begin
+    addr_t address = base + addr_t'(random_below(1024));
+    if (chance(50)) read_burst(address);
+    else write_burst(address, random_burst(), chance(30) ? 8'h5A : 8'hFF, random_below(4) - 1);
+  end
+  repeat (120) @(posedge clk);
+  core_reset(31.0);
+  // a request waiting in the first cycle after release
+  read_burst(base + 28'd3);
+  write_burst(base + 28'd4, random_burst());
+  configure_core();
+  enable_core();
+  for (int k = 0; k < 200; k++) begin
+    addr_t address = base + addr_t'(random_below(1024));
+    if (chance(50)) read_burst(address);
+    else write_burst(address, random_burst(), chance(30) ? 8'hA5 : 8'hFF);
+  end
+  wait_quiet();
+  flush_cache();
+  compare_dram();
+
+  // a second reset with reads owed by the PHY
+  for (int k = 0; k < 40; k++) read_burst(base + addr_t'(k * 9));
+  repeat (12) @(posedge clk);
+  core_reset(20.0);
+  read_burst(base + 28'd100);
+  configure_core();
+  enable_core();
+  for (int k = 0; k < 40; k++) read_burst(base + addr_t'(k * 9));
+  wait_quiet();
+
+  // register reads across a core reset: old data if already answered, reset value only after release
+  for (int step = 0; step < 14; step++) begin
+    logic [31:0] data;
+    bit error;
+    bit done;
+    realtime ack_at;
+    realtime released_at;
+    write_register(REG_THRESHOLD, 32'h155);
+    fork
+      reg_access(0, REG_THRESHOLD, '0, data, error, done);
+      begin
+        @(posedge reg_req);
+        #(1.5 * step + 0.3);
+        core_reset(40.0);
+        released_at = $realtime;
+      end
+    join
+    ack_at = last_ack_at;
+    if (!done) fail("register read across a core reset did not complete");
+    else if (data == 32'h155) $display("%0t read %0d answered before the reset", $time, step);
+    else if (data == 32'h0 && ack_at > released_at) $display("%0t read %0d answered after the reset", $time, step);
+    else fail($sformatf("register read across a core reset returned %h with reg_ack at %0.3f ns and release at %0.3f ns",
+                        data, ack_at, released_at));
+    wait_sweep();
+  end
+
+  // a request made while rst_n is low waits for the release
+  begin
+    logic [31:0] data;
+    bit error;
+    bit done;
+    write_register(REG_THRESHOLD, 32'h2AA);
+    fork
+      core_reset(60.0);
+      begin
+        #(5.0);
+        reg_access(0, REG_THRESHOLD, '0, data, error, done);
+      end
+    join
+    if (!done || data != 32'h0) fail($sformatf("read made during a core reset returned %h", data));
+  end
+
+  // retired rows survive a reset only through software's reload
+  configure_core();
+  enable_core();
+  for (int k = 0; k < 32; k++) preload_burst(row_address(kept, 5'(k)), random_burst());
+  write_register(REG_RETIRE_ROW, {9'd0, kept});
+  wait_quiet(200);
+  for (int k = 0; k < 32; k += 3) write_burst(row_address(kept, 5'(k)), random_burst(), (k % 2) ? 8'hFF : 8'h0F);
+  flush_cache();
+  for (int way = 0; way < TABLE_WAYS; way++) begin
+    read_table_entry(set_of_row(kept), way, entry);
+    if (entry[27] && entry[26:10] == tag_of_row(kept)) begin
+      kept_way = way;
+      break;
+    end
+  end
+  if (kept_way < 0) begin
+    fail("retired row has no table entry");
+    return;
+  end
+  read_register(REG_NEXT_SPARE, spare_pointer);
+  check_register(REG_NEXT_SPARE);
+  core_reset(25.0);
+  read_burst(row_address(kept, 5'd0));
+  configure_core();
+  for (int set = 0; set < 4; set++) check_table_set(6'(set * 17));
+  check_table_set(set_of_row(kept));
+  write_register(REG_TABLE_INDEX, {24'd0, 2'(kept_way), set_of_row(kept)});
+  write_register(REG_TABLE_DATA, entry);
+  write_register(REG_NEXT_SPARE, spare_pointer);
+  enable_core();
+  for (int k = 0; k < 32; k++) read_burst(row_address(kept, 5'(k)));
+  wait_quiet();
+  check_table_set(set_of_row(kept));
+
+  flush_cache();
+  compare_dram();
+  check_log(0, 1);
+  check_registers();
+endtask
+
+// every register, unmapped words, flush, and the register-port reset
+task automatic test_reg_port();
+  addr_t base = line_address('h900, 0);
+  logic [7:0] unmapped [10] = '{8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h15, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+  logic [7:0] read_only [6] = '{REG_STATUS, REG_REFUSED_ROW, REG_LOG_STATUS, REG_LOG_ADDR, REG_LOG_INFO, REG_LOG_SYNDROME};
+
+  wait_sweep();
+  check_registers();
+
+  // read/write fields with all ones, then back
+  write_register(REG_CHECK_BASE, 32'hFFFF_FFFF);
+  write_register(REG_SPARE_BASE, 32'hFFFF_FFFF);
+  write_register(REG_THRESHOLD, 32'hFFFF_FFFF);
+  write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+  write_register(REG_TABLE_INDEX, 32'hFFFF_FFFF);
+  write_register(REG_TABLE_DATA, 32'hFFFF_FFFE);
+  check_registers();
+  check_register(REG_TABLE_DATA);
+  write_register(REG_TABLE_DATA, 32'h0);
+  write_register(REG_TABLE_INDEX, 32'h0000_0045);
+  write_register(REG_TABLE_DATA, 32'h0ABC_DE59);
+  check_register(REG_TABLE_DATA);
+  write_register(REG_TABLE_DATA, 32'h0);
+  write_register(REG_NEXT_SPARE, 32'h0000_00A5);
+  check_register(REG_NEXT_SPARE);
+  write_register(REG_NEXT_SPARE, 32'h0);
+  write_register(REG_CTRL, 32'hFFFF_FFF8);
+  check_register(REG_CTRL);
+  check_register(REG_LOG_POP);
+
+  // read-only words ignore writes, unmapped words answer with an error
+  foreach (read_only[i]) write_register(read_only[i], 32'hFFFF_FFFF);
+  foreach (unmapped[i]) begin
+    write_register(unmapped[i], 32'hFFFF_FFFF);
+    check_register(unmapped[i]);
+  end
+  check_registers();
+
+  configure_core(10'd1023, 7'h40);
+  write_register(REG_RETIRE_ROW, {9'd0, spare_row(SPARE_BASE_ROW, 8'd3)});
+  repeat (40) @(posedge clk);
+  check_registers();
+  clear_irq(7'h7F);
+  enable_core();
+
+  // flush of dirty lines, with its interrupt
+  for (int k = 0; k < 96; k++) write_burst(base + addr_t'(k * 3), random_burst(), (k % 4 == 0) ? 8'h77 : 8'hFF);
+  for (int k = 0; k < 48; k++) read_burst(base + addr_t'(k * 5));
+  wait_quiet();
+  check_irq();
+  flush_cache();
+  check_irq();
+  compare_dram();
+  clear_irq(7'h7F);
+  check_irq();
+
+  // register-port reset in the middle of accesses, with traffic running
+  for (int k = 0; k < 400; k++) begin
+    addr_t address = base + addr_t'(random_below(256));
+    if (chance(50)) read_burst(address);
+    else write_burst(address, random_burst(), 8'hFF);
+  end
+  for (int step = 0; step < 8; step++) begin
+    logic [31:0] data;
+    logic [31:0] old_value = {22'd0, model.threshold};
+    logic [31:0] new_value = 32'(100 + 37 * step);
+    bit error;
+    bit done;
+    fork
+      reg_access(step % 2 == 0, REG_THRESHOLD, new_value, data, error, done);
+      begin
+        @(posedge reg_req);
+        #(2.9 * step + 0.7);
+        reg_rst_n = 1'b0;
+        #(12.3);
+        reg_rst_n = 1'b1;
+      end
+    join
+    // an access in the first cycle after the reset ends
+    read_register(REG_THRESHOLD, data);
+    if (done && step % 2 == 0) old_value = new_value;
+    if (data != old_value && !(step % 2 == 0 && data == new_value))
+      fail($sformatf("THRESHOLD reads %h after a register-port reset, expected %h or %h", data, old_value, new_value));
+    model.threshold = data[9:0];
+  end
+  wait_quiet();
+  check_registers();
+  flush_cache();
+  compare_dram();
+  check_log(1);
+  check_registers();
+endtask
+
+// mixed traffic with back-pressure and gaps
+task automatic test_random();
+  addr_t base = line_address('h1400, 0);
+  int requests = 1400;
+
+  configure_core();
+  enable_core();
+  phy_gap_percent = 5 + random_below(25);
+  phy_latency = 4 + random_below(8);
+  phy_cmd_ready_percent = 70 + random_below(30);
+  phy_wdata_ready_percent = 100;
+  rdata_ready_percent = 60 + random_below(40);
+  request_gap_percent = random_below(30);
+  $display("gaps %0d%%, latency %0d, command ready %0d%%, read ready %0d%%, request gaps %0d%%", phy_gap_percent,
+           phy_latency, phy_cmd_ready_percent, rdata_ready_percent, request_gap_percent);
+
+  for (int k = 0; k < requests; k++) begin
+    // a few hot lines in shared sets, and a wider range
+    int line = chance(40) ? 'h1400 + 32 * random_below(4) + random_below(3) : 'h1400 + random_below(160);
+    addr_t address = line_address(line, random_below(8));
+    if (chance(50)) begin
+      read_burst(address);
+    end else begin
+      logic [7:0] lanes = chance(40) ? 8'(random32()) : 8'hFF;
+      write_burst(address, random_burst(), lanes, random_below(14) - 4);
+    end
+    if (k == requests / 2) begin
+      wait_quiet();
+      flush_cache();
+      compare_dram();
+    end
+  end
+  wait_quiet();
+  flush_cache();
+  compare_dram();
+  check_log(1);
+  check_registers();
+endtask
