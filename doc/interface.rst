@@ -151,7 +151,11 @@ valid and ready are high. Once valid is high it stays high, with its payload
 unchanged, until the transfer. Ready may change in any cycle and may depend on
 valid. The block follows the same rule on its outputs. Every output of the
 block is driven from a register, and every input is captured into a register,
-so no combinational path runs from one port to another.
+so no combinational path runs from one port to another. The valid and ready
+outputs of the scheduler and PHY-side ports pass one gate after their
+register, which the core reset synchronizer closes, and ``reg_ack`` one gate
+that the register-port reset synchronizer closes, so that they fall as soon
+as their reset is asserted.
 
 Addresses
 ---------
@@ -266,7 +270,9 @@ commands in issue order. For each read command it returns two beats on
 ``phy_wdata``, in the order of the write commands. ``phy_wdata_mask`` carries
 byte enables. A write command is issued only when both of its beats are
 buffered and are the next write beats to leave, so the PHY never waits for
-write data of an issued command.
+write data of an issued command. The first beat of a write is offered on
+``phy_wdata`` at most four edges after its command transfer, and the second
+beat follows it directly unless ``phy_wdata_ready`` is low.
 
 Read commands are issued only when the read hold buffer has room for their
 data, so ``phy_rdata_ready`` is high at every edge outside reset.
@@ -304,7 +310,14 @@ raises ``reg_req``. It holds them until ``reg_ack`` is high. The block raises
 ``reg_req``, and the block then lowers ``reg_ack``. A new request starts only
 after ``reg_ack`` is low. An access to a word that is not in the table below
 sets ``reg_error``, returns zero and changes nothing. A write to a read-only
-field is ignored.
+field or word is ignored without an error. A write returns, with its
+acknowledge, the word's value before the write. ``reg_rdata`` keeps its last
+value while ``reg_ack`` is low. A write of ``RETIRE_ROW`` is acknowledged once
+the queue has accepted or refused the row, and an access to ``TABLE_DATA``
+once the table has been read or written. An event that sets an
+``IRQ_STATUS`` bit in the cycle of a write-one-to-clear of that bit leaves
+the bit set. ``STATUS.POOL_EMPTY`` equals ``NEXT_SPARE.EXHAUSTED``. A new
+``THRESHOLD`` applies from the next counted error.
 
 Registers
 ~~~~~~~~~
@@ -415,7 +428,9 @@ Errors and retirement
 Every read beat that the PHY returns is decoded. A beat with any corrected or
 uncorrectable lane writes one entry to the error log: the physical burst
 address, the beat, each lane's outcome and each lane's syndrome. When the log
-already holds 16 entries, the entry is lost and the lost count rises.
+already holds 16 entries, the entry is lost and the lost count rises, unless
+the oldest entry is removed in the same cycle. Removing an entry from an
+empty log does nothing.
 ``IRQ_STATUS.CORRECTED`` and ``UNCORRECTABLE`` are set by every such beat,
 ``LOG_OVERFLOW`` by a lost entry.
 
@@ -428,7 +443,10 @@ way with the lower count (way 0 on a tie), and starts at one.
 
 When a count is at or above ``THRESHOLD`` and ``CTRL.AUTO_RETIRE`` is set, the
 row is offered to the retirement queue. A write of ``RETIRE_ROW`` offers a row
-too. The queue holds four rows and takes no row that it already holds. A row
+too. The queue holds four rows and takes no row that it already holds. An offer of a
+row that the queue already holds is answered as accepted and adds nothing.
+Offers from the counter and from ``RETIRE_ROW`` in the same cycle are both
+served, the register's first. A row
 that the queue accepts from the counter has its counter entry invalidated. A
 row offered while the queue is full sets ``IRQ_STATUS.QUEUE_FULL``; its count
 stays and it is offered again at its next error.
@@ -443,7 +461,8 @@ copies the 32 bursts of R to spare row S in order. Each burst is read,
 corrected, and written in full to S with new check bytes. An uncorrectable
 lane is written with its data and its check byte as read, so it stays
 uncorrectable in the spare. When the last copy write has been issued,
-the entry state becomes retired and ``IRQ_STATUS.COPY_DONE`` is set.
+the entry state becomes retired and ``IRQ_STATUS.COPY_DONE`` is set. A copy
+pauses between bursts while a flush runs.
 
 While row R is being copied, with the copy pointer at burst k:
 
@@ -485,7 +504,11 @@ The core's registers keep their values. A request in flight when
 A register request made while ``rst_n`` is low waits, and is answered after
 the core reset ends, with the reset values. A request already answered before
 ``rst_n`` fell completes with its data, since the acknowledge and read data on
-the core side are reset by the register-port reset only.
+the core side are reset by the register-port reset only. A ``TABLE_DATA`` or
+``RETIRE_ROW`` access still running in the core when ``rst_n`` falls is
+started again after the reset, so a table write can take place twice and a
+row can be offered twice. After a ``reg_rst_n`` reset, such an access
+already running in the core completes there.
 
 Outcomes where requests meet
 ----------------------------

@@ -416,6 +416,36 @@ models found and the choices made in writing them.
    the write data buffer until its command has been issued, and
    ``sch_wdata_ready`` falls when the buffer is full.
 
+The rules leave some points open. The protocol models settled them as follows,
+and the RTL implements them unless noted.
+
+- A read waits at cycle 3 only for entries of older writes to its word, so a
+  read followed by a write of the same burst does not deadlock.
+- A write pins its line until its update has been applied, and a read until
+  it has captured its word. A read issued on a line with a pending fill takes
+  its word from the fill data, also when the data arrives in its issue cycle.
+- The victim is an invalid way, else the LRU way when it is not pinned, else
+  the other way when it is not pinned. Otherwise the miss waits at cycle 1. A
+  write also waits there while the update queue is full.
+- A fill is issued only after the write-back of its way's victim and while no
+  write-back of its own line is waiting.
+- The check line of a remapped request is that of its physical row. The RTL
+  looks a request whose row is remapped or under copy up a second time at
+  cycle 3 with the physical address, and holds cycle 1 meanwhile, so a spare
+  row's check bytes are kept in its own check line. A retired row's own line
+  is filled once without being used.
+- A scheduler write of a row under copy reserves two update entries (one for
+  each row) and sends its beats twice, R first. A copy read of R.k waits while
+  a write of R.k has passed its lookup without issuing its commands, and while
+  the word of R.k has an unapplied entry.
+- Write beats of every kind enter the write-beat stream when their command is
+  issued.
+- The message model needs a write-back buffer of two lines, because a copy
+  read or a write to a row under copy can evict two dirty lines in one
+  lookup. The RTL keeps one write-back line and a queue of line jobs that
+  runs in order. No bench run yet makes both ways of the set of R and S
+  dirty just before a copy, so this case is open.
+
 Errors and retirement
 ---------------------
 
