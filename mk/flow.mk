@@ -12,7 +12,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" \
   NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
