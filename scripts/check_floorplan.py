@@ -170,21 +170,20 @@ small = [inst for inst in macros if inst.getMaster().getName() == "fakeram7_64x2
 off_edge = [inst.getName() for inst in small if core_right - box_um(inst)[2] > 10.0]
 check("table_macros", len(small) == 6 and not off_edge, f"along the east edge; further than 10 um: {off_edge or 'none'}")
 
-# keep-outs around macros
+# keep-outs around macros: no row, so no legal cell place, inside a macro's halo
 halo_x = float(config_value(config, "MACRO_ROWS_HALO_X") or 0)
 halo_y = float(config_value(config, "MACRO_ROWS_HALO_Y") or 0)
-intruders = []
 keepouts = [(left - halo_x, bottom - halo_y, right + halo_x, top + halo_y) for left, bottom, right, top in map(box_um, macros)]
-for inst in block.getInsts():
-    if inst.getMaster().isBlock():
-        continue
-    left, bottom, right, top = box_um(inst)
+intruders = []
+for row in block.getRows():
+    box = row.getBBox()
+    left, bottom, right, top = box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units
     for keep_left, keep_bottom, keep_right, keep_top in keepouts:
         if left < keep_right - 1e-3 and right > keep_left + 1e-3 and bottom < keep_top - 1e-3 and top > keep_bottom + 1e-3:
-            intruders.append(inst.getName())
+            intruders.append(row.getName())
             break
 check("keepouts", halo_x >= 1.0 and halo_y >= 1.0 and not intruders,
-      f"halo {halo_x} x {halo_y} um around each macro holds no cell; inside: {intruders[:4] or 'none'}")
+      f"halo {halo_x} x {halo_y} um around each macro holds no row; rows inside: {intruders[:4] or 'none'}")
 
 # scan
 flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]

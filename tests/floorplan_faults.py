@@ -35,9 +35,9 @@ bpin.setPlacementStatus("PLACED")
 """,
     "keepouts": """
 macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
-cell = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE")
+row = next(iter(block.getRows()))
 box = macro.getBBox()
-cell.setLocation(box.xMax() + 10, box.yMin())
+odb.dbRow.create(block, "row_in_halo", row.getSite(), box.xMax() + 54, box.yMin(), "R0", "HORIZONTAL", 10, row.getSite().getWidth())
 """,
     "scan_flops": """
 library = next(lib for lib in block.getDataBase().getLibs() if lib.findMaster("DFFHQNx1_ASAP7_75t_L"))
