@@ -486,8 +486,10 @@ Resets
 ``rst_n`` is the controller's core reset. The scheduler and the PHY-side port
 are reset together with it, so no beat is owed across it in either direction.
 While ``rst_n`` is low every valid and ready output of the scheduler and
-PHY-side ports is low. A core reset clears every flop of the core, including
-dirty check lines, so software flushes the cache before it resets the core.
+PHY-side ports is low. A core reset clears all control state of the core,
+including dirty check lines, so software flushes the cache before it resets
+the core. Payload registers (data, addresses, check bytes) keep stale values
+that no valid bit exposes.
 After release the block sweeps the indirection and error-counter macros to
 invalid in 64 cycles and sets ``STATUS.SWEEP_DONE``. Register accesses to
 ``TABLE_DATA`` wait until the sweep has ended. No scheduler transfer is accepted

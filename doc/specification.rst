@@ -74,8 +74,11 @@ all valid and ready outputs of the scheduler and PHY-side ports. These outputs
 fall as soon as ``rst_n`` falls, so nothing is accepted at the first edge after
 it. This gate is the only logic between an output register and its port.
 
-A core reset clears all flops of the core, including the check-cache tags and
-dirty bits, the read tracker, the queues and the error log. It does not clear
+A core reset clears every control flop of the core, including the
+check-cache tags and dirty bits, the read tracker's pointers, the queues and
+the error log's count. Payload registers behind a valid bit, such as beat
+data, captured check words and log entries, are not reset, and a data output
+port carries no defined value while its valid is low. A core reset does not clear
 the macros. The hold-buffer and check-cache macros keep stale contents that
 nothing reads, because the pointers and tags that address them are cleared.
 The six 64x28 macros are swept to invalid after release, one set in each of

@@ -201,6 +201,8 @@ module iecc #(
   logic        cache_lookup_valid;
   logic [2:0]  cache_lookup_mode;
   logic [27:0] cache_lookup_addr;
+  logic        cache_lookup_late;
+  logic [27:0] cache_lookup_late_addr;
   logic [8:0]  cache_lookup_old_word_id;
   logic [2:0]  cache_lookup_old_entry;
   logic        cache_lookup_fire;
@@ -355,6 +357,8 @@ module iecc #(
     .cache_lookup_valid   (cache_lookup_valid),
     .cache_lookup_mode    (cache_lookup_mode),
     .cache_lookup_addr    (cache_lookup_addr),
+    .cache_lookup_late    (cache_lookup_late),
+    .cache_lookup_late_addr (cache_lookup_late_addr),
     .cache_lookup_old_word_id (cache_lookup_old_word_id),
     .cache_lookup_old_entry   (cache_lookup_old_entry),
     .cache_lookup_fire    (cache_lookup_fire),
@@ -413,7 +417,9 @@ module iecc #(
     .check_base              (check_base),
     .lookup_valid            (cache_lookup_valid),
     .lookup_mode             (cache_lookup_mode),
-    .lookup_addr             (cache_lookup_addr),
+    .lookup_near_addr        (cache_lookup_addr),
+    .lookup_late             (cache_lookup_late),
+    .lookup_late_addr        (cache_lookup_late_addr),
     .lookup_old_word_id      (cache_lookup_old_word_id),
     .lookup_old_entry        (cache_lookup_old_entry),
     .lookup_fire             (cache_lookup_fire),

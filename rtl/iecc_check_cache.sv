@@ -9,7 +9,9 @@ module iecc_check_cache #(
   // one lookup a cycle: a request in cycle 1, a remapped request in cycle 3, or a copy write
   input  logic         lookup_valid,
   input  logic [2:0]   lookup_mode,
-  input  logic [27:0]  lookup_addr,
+  input  logic [27:0]  lookup_near_addr,
+  input  logic         lookup_late,
+  input  logic [27:0]  lookup_late_addr,
   input  logic [8:0]   lookup_old_word_id,
   input  logic [2:0]   lookup_old_entry,
   input  logic         lookup_fire,
@@ -83,6 +85,12 @@ module iecc_check_cache #(
   logic [SETS-1:0]     line_pending [2];
   logic [SETS-1:0]     line_lru;
   logic [3:0]          read_pins [2][SETS];
+  logic                pin_up_valid;
+  logic                pin_up_way;
+  logic [SET_BITS-1:0] pin_up_set;
+  logic                pin_cancel_valid;
+  logic                pin_cancel_way;
+  logic [SET_BITS-1:0] pin_cancel_set;
 
   // update queue
   logic [ENTRIES-1:0]  entry_valid;
@@ -116,17 +124,15 @@ module iecc_check_cache #(
   logic [1:0]          job_tail;
 
   // lookup of the request in cycle 1
+  logic [27:0]         lookup_addr;
   logic [SET_BITS-1:0] lookup_set;
   logic [TAG_BITS-1:0] lookup_tag;
-  logic [1:0]          way_valid;
-  logic [1:0]          way_hit;
-  logic [1:0]          way_pinned;
-  logic [1:0]          entry_pin;
   logic                hit;
   logic                hit_way;
-  logic                preferred_way;
   logic                victim_way;
   logic                victim_free;
+  logic                victim_dirty;
+  logic [TAG_BITS-1:0] victim_tag;
   logic                chosen_way;
   logic                pins_full;
   logic                entry_free_any;
@@ -136,41 +142,77 @@ module iecc_check_cache #(
   logic                job_push;
   logic                job_pop;
 
+  // Both candidates are looked up in parallel, so the late select from the
+  // request pipeline only picks a finished result.
+  logic [27:0]         side_addr [2];
+  logic [SET_BITS-1:0] side_set [2];
+  logic [1:0]          side_valid [2];
+  logic                side_hit [2];
+  logic                side_hit_way [2];
+  logic                side_victim_way [2];
+  logic                side_victim_free [2];
+  logic                side_victim_dirty [2];
+  logic [TAG_BITS-1:0] side_victim_tag [2];
+  logic                side_pins_full [2];
+
+  assign side_addr[0] = lookup_near_addr;
+  assign side_addr[1] = lookup_late_addr;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [TAG_BITS-1:0] tag;
+      logic [1:0] way_hit;
+      logic [1:0] way_pinned;
+      logic [1:0] pins_left;
+      logic preferred_way;
+
+      side_set[c] = side_addr[c][3 +: SET_BITS];
+      tag = side_addr[c][3 + SET_BITS +: TAG_BITS];
+      for (int w = 0; w < 2; w++) begin
+        logic entry_pin;
+        logic pin_waiting;
+        entry_pin = 1'b0;
+        pin_waiting = pin_up_valid & (pin_up_way == w[0]) & (pin_up_set == side_set[c]);
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (entry_valid[e] && entry_id[e][8] == w[0] && entry_id[e][3 +: SET_BITS] == side_set[c]) begin
+            entry_pin = 1'b1;
+          end
+        end
+        side_valid[c][w] = line_valid[w][side_set[c]];
+        way_hit[w] = side_valid[c][w] & (line_tag[w][side_set[c]] == tag);
+        way_pinned[w] = line_pending[w][side_set[c]] | (read_pins[w][side_set[c]] != 4'd0) | entry_pin | pin_waiting;
+        pins_left[w] = (read_pins[w][side_set[c]] == 4'd15) | ((read_pins[w][side_set[c]] == 4'd14) & pin_waiting);
+      end
+      side_hit[c] = |way_hit;
+      side_hit_way[c] = way_hit[1];
+      side_pins_full[c] = pins_left[way_hit[1]];
+
+      // victim: an invalid way first, else the least recently used one, never a pinned line
+      if (!side_valid[c][0]) begin
+        preferred_way = 1'b0;
+      end else if (!side_valid[c][1]) begin
+        preferred_way = 1'b1;
+      end else begin
+        preferred_way = line_lru[side_set[c]];
+      end
+      side_victim_way[c] = way_pinned[preferred_way] ? ~preferred_way : preferred_way;
+      side_victim_free[c] = !way_pinned[side_victim_way[c]];
+      side_victim_dirty[c] = side_valid[c][side_victim_way[c]] & line_dirty[side_victim_way[c]][side_set[c]];
+      side_victim_tag[c] = line_tag[side_victim_way[c]][side_set[c]];
+    end
+  end
+
+  assign lookup_addr = lookup_late ? lookup_late_addr : lookup_near_addr;
   assign lookup_set = lookup_addr[3 +: SET_BITS];
   assign lookup_tag = lookup_addr[3 + SET_BITS +: TAG_BITS];
-
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      way_valid[w] = line_valid[w][lookup_set];
-      way_hit[w] = way_valid[w] & (line_tag[w][lookup_set] == lookup_tag);
-      entry_pin[w] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (entry_valid[e] && entry_id[e][8] == w[0] && entry_id[e][3 +: SET_BITS] == lookup_set) begin
-          entry_pin[w] = 1'b1;
-        end
-      end
-      way_pinned[w] = line_pending[w][lookup_set] | (read_pins[w][lookup_set] != 4'd0) | entry_pin[w];
-    end
-  end
-
-  assign hit = |way_hit;
-  assign hit_way = way_hit[1];
-
-  // victim: an invalid way first, else the least recently used one, never a pinned line
-  always_comb begin
-    if (!way_valid[0]) begin
-      preferred_way = 1'b0;
-    end else if (!way_valid[1]) begin
-      preferred_way = 1'b1;
-    end else begin
-      preferred_way = line_lru[lookup_set];
-    end
-    victim_way = way_pinned[preferred_way] ? ~preferred_way : preferred_way;
-    victim_free = !way_pinned[victim_way];
-  end
-
+  assign hit = side_hit[lookup_late];
+  assign hit_way = side_hit_way[lookup_late];
+  assign victim_way = side_victim_way[lookup_late];
+  assign victim_free = side_victim_free[lookup_late];
+  assign victim_dirty = side_victim_dirty[lookup_late];
+  assign victim_tag = side_victim_tag[lookup_late];
+  assign pins_full = side_pins_full[lookup_late];
   assign chosen_way = hit ? hit_way : victim_way;
-  assign pins_full = read_pins[hit_way][lookup_set] == 4'd15;
 
   always_comb begin
     entry_free_any = 1'b0;
@@ -310,7 +352,9 @@ module iecc_check_cache #(
     end
   end
 
-  // order between lines is free; the turn rotates so that no entry starves
+  // Order between lines is free, and the turn rotates so that no entry starves.
+  // A waiting capture keeps updates off its macro even before its grant, which
+  // takes the grant out of the update choice. The capture only waits for a fill.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic [SET_BITS-1:0] set_e;
@@ -318,7 +362,7 @@ module iecc_check_cache #(
       logic macro_ok;
       set_e = entry_id[e][3 +: SET_BITS];
       seq_ok = reads_captured[e];
-      macro_ok = !macro_busy[entry_id[e][0]] & !(capture_grant & (capture_macro == entry_id[e][0]));
+      macro_ok = !macro_busy[entry_id[e][0]] & !(capture_valid & (capture_macro == entry_id[e][0]));
       entry_eligible[e] = entry_valid[e] & entry_ready[e] & !entry_busy[e] & !entry_hold[e] & (entry_older[e] == '0)
                           & !line_pending[entry_id[e][8]][set_e] & seq_ok & macro_ok;
     end
@@ -603,23 +647,43 @@ module iecc_check_cache #(
   assign cancel_set = lookup_old_word_id[3 +: SET_BITS];
   assign cancel_way = lookup_old_word_id[8];
 
+  // A lookup's pin and cancel reach the counters one cycle late, so the late
+  // fire does not reach the counters. The next lookup sees the waiting pin in
+  // the compare, and a waiting cancel only keeps a line pinned one cycle longer.
   always_ff @(posedge clk) begin
     if (reset) begin
+      pin_up_valid <= 1'b0;
+      pin_up_way <= 1'b0;
+      pin_up_set <= '0;
+      pin_cancel_valid <= 1'b0;
+      pin_cancel_way <= 1'b0;
+      pin_cancel_set <= '0;
       for (int w = 0; w < 2; w++) begin
         for (int s = 0; s < SETS; s++) begin
           read_pins[w][s] <= 4'd0;
         end
       end
     end else begin
+      pin_up_valid <= lookup_read_fire;
+      pin_up_way <= chosen_way;
+      pin_up_set <= lookup_set;
+      pin_cancel_valid <= cancel_fire;
+      pin_cancel_way <= cancel_way;
+      pin_cancel_set <= cancel_set;
       for (int w = 0; w < 2; w++) begin
         for (int s = 0; s < SETS; s++) begin
           logic up;
           logic down;
           logic cancel;
-          up = lookup_read_fire && chosen_way == w[0] && lookup_set == s[SET_BITS-1:0];
+          up = pin_up_valid && pin_up_way == w[0] && pin_up_set == s[SET_BITS-1:0];
           down = capture_grant && capture_way == w[0] && capture_set == s[SET_BITS-1:0];
-          cancel = cancel_fire && cancel_way == w[0] && cancel_set == s[SET_BITS-1:0];
-          read_pins[w][s] <= read_pins[w][s] + 4'(up) - 4'(down) - 4'(cancel);
+          cancel = pin_cancel_valid && pin_cancel_way == w[0] && pin_cancel_set == s[SET_BITS-1:0];
+          case ({up, down, cancel})
+            3'b100: read_pins[w][s] <= read_pins[w][s] + 4'd1;
+            3'b001, 3'b010, 3'b111: read_pins[w][s] <= read_pins[w][s] - 4'd1;
+            3'b011: read_pins[w][s] <= read_pins[w][s] - 4'd2;
+            default: read_pins[w][s] <= read_pins[w][s];
+          endcase
         end
       end
     end
@@ -657,29 +721,42 @@ module iecc_check_cache #(
   assign order_pop = check_valid & check_ready;
   assign order_entry = order_index[order_head[2:0]];
 
+  // the way bit is compared last, because the way is known last
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      same_word[e] = entry_valid[e] & !entry_free_now[e] & (entry_id[e] == lookup_word_id)
-                     & !(entry_retarget && lookup_old_entry == e[2:0]);
+      same_word[e] = entry_valid[e] & !entry_free_now[e] & (entry_id[e][7:0] == lookup_word_id[7:0])
+                     & (entry_id[e][8] == chosen_way)
+                     & !(lookup_mode == MODE_RETARGET && lookup_old_entry == e[2:0]);
     end
   end
 
   // only entries of writes older than the read count; a younger one waits for the read
   logic [7:0] query_distance [ENTRIES];
+  logic [1:0] late_busy;
+  logic       late_way;
+
+  // lookup_busy only counts for a late read, so it is taken from the late side alone
+  assign late_way = side_hit[1] ? side_hit_way[1] : side_victim_way[1];
 
   always_comb begin
     query_busy = 1'b0;
-    lookup_busy = 1'b0;
+    late_busy = 2'b00;
     for (int e = 0; e < ENTRIES; e++) begin
+      logic counts;
       query_distance[e] = query_seq - entry_seq[e];
-      if (entry_valid[e] && (entry_reads_done[e] || !query_distance[e][7]) && entry_id[e] == query_word_id) begin
+      counts = entry_valid[e] & (entry_reads_done[e] | !query_distance[e][7]);
+      if (counts && entry_id[e] == query_word_id) begin
         query_busy = 1'b1;
       end
-      if (entry_valid[e] && (entry_reads_done[e] || !query_distance[e][7]) && entry_id[e] == lookup_word_id) begin
-        lookup_busy = 1'b1;
+      for (int w = 0; w < 2; w++) begin
+        if (counts && entry_id[e] == {w[0], side_set[1], lookup_late_addr[2:0]}) begin
+          late_busy[w] = 1'b1;
+        end
       end
     end
   end
+
+  assign lookup_busy = late_busy[late_way];
 
   assign lookup_seq = read_seq;
 
@@ -693,11 +770,12 @@ module iecc_check_cache #(
                         || (entry_twin_valid[order_entry] && entry_twin[order_entry] == e[2:0]))) begin
         word_load[e] = 1'b1;
       end
-      if (twin_alloc && entry_free_index == e[2:0]) begin
+      // the twin's data is chosen by mode, so the late fire only enables the load
+      if (lookup_mode == MODE_TWIN && entry_free_index == e[2:0]) begin
         if (order_pop && order_entry == lookup_old_entry) begin
-          word_load[e] = 1'b1;
+          word_load[e] = word_load[e] | twin_alloc;
         end else if (entry_ready[lookup_old_entry]) begin
-          word_load[e] = 1'b1;
+          word_load[e] = word_load[e] | twin_alloc;
           word_data[e] = entry_word[lookup_old_entry];
           enable_data[e] = entry_enable[lookup_old_entry];
         end
@@ -812,7 +890,7 @@ module iecc_check_cache #(
   // line jobs
   logic [24:0] victim_line;
 
-  assign victim_line = {line_tag[victim_way][lookup_set], lookup_set};
+  assign victim_line = {victim_tag, lookup_set};
   assign job_push = miss_fire | job_push_flush;
 
   always_ff @(posedge clk) begin
@@ -829,13 +907,15 @@ module iecc_check_cache #(
         job_writeback[j] <= 1'b0;
       end
     end else begin
-      if (miss_fire) begin
+      // The free tail slot takes the lookup every cycle and counts only once
+      // pushed, so the late miss_fire only moves the tail.
+      if (job_count != 3'(JOBS) && !job_push_flush) begin
         job_set[job_tail] <= lookup_set;
         job_way[job_tail] <= victim_way;
         job_line[job_tail] <= lookup_addr[27:3];
         job_victim[job_tail] <= victim_line;
         job_fill[job_tail] <= 1'b1;
-        job_writeback[job_tail] <= way_valid[victim_way] & line_dirty[victim_way][lookup_set];
+        job_writeback[job_tail] <= victim_dirty;
       end else if (job_push_flush) begin
         job_set[job_tail] <= flush_index[SET_BITS-1:0];
         job_way[job_tail] <= flush_index[SET_BITS];
@@ -1061,15 +1141,17 @@ module iecc_check_cache #(
 
   assign work_idle = pipeline_empty & (entry_valid == '0) & (job_count == 3'd0) & (engine_state == ENGINE_IDLE)
                      & !fill_outstanding;
-  assign flush_busy = flush_state != FLUSH_IDLE;
   assign flush_scanning = flush_state == FLUSH_SCAN;
   assign flush_dirty = line_valid[flush_index[SET_BITS]][flush_index[SET_BITS-1:0]]
                        & line_dirty[flush_index[SET_BITS]][flush_index[SET_BITS-1:0]];
-  assign job_push_flush = flush_scanning & flush_dirty & (job_count != 3'(JOBS)) & !miss_fire;
+  // a miss never fires during a flush, because the lookup is not ready for one
+  assign job_push_flush = flush_scanning & flush_dirty & (job_count != 3'(JOBS));
 
+  // flush_busy has its own flop, because it gates the lookup and the copy engine
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_state <= FLUSH_IDLE;
+      flush_busy <= 1'b0;
       flush_index <= '0;
       flush_done <= 1'b0;
     end else begin
@@ -1078,6 +1160,7 @@ module iecc_check_cache #(
         FLUSH_IDLE: begin
           if (flush_start) begin
             flush_state <= FLUSH_WAIT;
+            flush_busy <= 1'b1;
           end
         end
         FLUSH_WAIT: begin
@@ -1097,6 +1180,7 @@ module iecc_check_cache #(
         default: begin
           if (job_count == 3'd0 && engine_state == ENGINE_IDLE && !job_push_flush) begin
             flush_state <= FLUSH_IDLE;
+            flush_busy <= 1'b0;
             flush_done <= 1'b1;
           end
         end

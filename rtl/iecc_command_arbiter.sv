@@ -131,18 +131,17 @@ module iecc_command_arbiter (
       s4_word_id <= 9'd0;
       s4_uncounted <= 1'b0;
     end else begin
+      // the fields load on every accept, so the late request_valid only sets s4_valid
       if (request_accept) begin
         s4_valid <= request_valid;
         s4_second <= 1'b0;
-        if (request_valid) begin
-          s4_write <= request_write;
-          s4_copy <= request_copy;
-          s4_both <= request_both;
-          s4_addr <= request_addr;
-          s4_second_addr <= request_second_addr;
-          s4_word_id <= request_word_id;
-          s4_uncounted <= request_uncounted;
-        end
+        s4_write <= request_write;
+        s4_copy <= request_copy;
+        s4_both <= request_both;
+        s4_addr <= request_addr;
+        s4_second_addr <= request_second_addr;
+        s4_word_id <= request_word_id;
+        s4_uncounted <= request_uncounted;
       end else if (s4_issue) begin
         s4_second <= 1'b1;
       end

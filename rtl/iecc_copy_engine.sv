@@ -140,6 +140,7 @@ module iecc_copy_engine (
   } copy_state_t;
 
   copy_state_t state;
+  logic        entry_turn;
   logic [7:0]  spare;
   logic [1:0]  way;
   logic [1:0]  drain;
@@ -158,7 +159,8 @@ module iecc_copy_engine (
   assign retire_way = way;
 
   // the spare burst's update entry is taken before its copy read, ahead of any write that waits for it
-  assign copy_entry_valid = (state == COPY_ENTRY) & !flush_busy;
+  // entry_turn mirrors COPY_ENTRY in its own flop, because it selects the lookup address
+  assign copy_entry_valid = entry_turn & !flush_busy;
   assign copy_entry_addr = {spare_base, spare, copy_pointer[4:0]};
   assign copy_request_valid = (state == COPY_READ) & !read_taken;
   assign copy_request_addr = {copy_row, copy_pointer[4:0]};
@@ -169,6 +171,7 @@ module iecc_copy_engine (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= COPY_IDLE;
+      entry_turn <= 1'b0;
       copy_row <= 23'd0;
       copy_pointer <= 6'd0;
       copy_active <= 1'b0;
@@ -224,6 +227,7 @@ module iecc_copy_engine (
               read_taken <= 1'b0;
               copy_read_fired <= 1'b0;
               state <= COPY_ENTRY;
+              entry_turn <= 1'b1;
             end
           end
         end
@@ -231,6 +235,7 @@ module iecc_copy_engine (
           if (copy_entry_fire) begin
             copy_check_entry <= copy_entry_index;
             state <= COPY_READ;
+            entry_turn <= 1'b0;
           end
         end
         COPY_READ: begin
@@ -248,6 +253,7 @@ module iecc_copy_engine (
             copy_read_fired <= 1'b0;
             read_taken <= 1'b0;
             state <= (copy_pointer == 6'd31) ? COPY_RETIRE : COPY_ENTRY;
+            entry_turn <= copy_pointer != 6'd31;
           end
         end
         COPY_RETIRE: begin

@@ -21,14 +21,9 @@ module iecc_lane (
   output logic        read_out_uncorrectable
 );
 
-  logic        input_clk;
-  logic        input_valid;
-  logic [63:0] input_data;
-  logic        input_enable;
-  logic [7:0]  input_check;
-  logic        output_clk;
+  logic input_clk;
 
-  // write input register
+  // write register, with the check byte encoded after it
   iecc_clock_gate input_gate (
     .clk         (clk),
     .enable      (write_valid),
@@ -39,44 +34,21 @@ module iecc_lane (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      input_valid <= 1'b0;
+      write_out_valid <= 1'b0;
     end else begin
-      input_valid <= write_valid;
+      write_out_valid <= write_valid;
     end
   end
 
   always_ff @(posedge input_clk) begin
-    input_data <= write_data;
-    input_enable <= write_enable;
+    write_out_data <= write_data;
+    write_out_enable <= write_enable;
   end
 
-  // encoder and write output register
   iecc_secded_encode encode (
-    .data  (input_data),
-    .check (input_check)
+    .data  (write_out_data),
+    .check (write_out_check)
   );
-
-  iecc_clock_gate output_gate (
-    .clk         (clk),
-    .enable      (input_valid),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_out_valid <= 1'b0;
-    end else begin
-      write_out_valid <= input_valid;
-    end
-  end
-
-  always_ff @(posedge output_clk) begin
-    write_out_data <= input_data;
-    write_out_check <= input_check;
-    write_out_enable <= input_enable;
-  end
 
   // read path
   iecc_secded_decode decode (

@@ -229,8 +229,32 @@ module iecc_read_tracker (
   end
 
   // captures in issue order
-  assign capture_valid = capture_ptr != issue_ptr;
-  assign capture_word_id = slot_word_id[capture_ptr[5:0]];
+  // The head of the capture queue is kept in flops, because the check cache
+  // decides its grant from it in the same cycle as its own lookup.
+  logic [6:0] capture_next_ptr;
+  logic [6:0] issue_next_ptr;
+  logic       capture_head_valid;
+  logic [8:0] capture_head_id;
+
+  assign capture_next_ptr = capture_ptr + 7'(capture_grant);
+  assign issue_next_ptr = issue_ptr + 7'(read_issue);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_head_valid <= 1'b0;
+      capture_head_id <= 9'd0;
+    end else begin
+      capture_head_valid <= capture_next_ptr != issue_next_ptr;
+      if (read_issue && capture_next_ptr == issue_ptr) begin
+        capture_head_id <= read_word_id;
+      end else if (capture_grant) begin
+        capture_head_id <= slot_word_id[6'(capture_ptr[5:0] + 6'd1)];
+      end
+    end
+  end
+
+  assign capture_valid = capture_head_valid;
+  assign capture_word_id = capture_head_id;
   assign capture_tag = capture_ptr[5:0];
 
   // popped lines, read twice: check bytes at the hold buffer output, details at the lane output

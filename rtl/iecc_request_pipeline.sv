@@ -42,6 +42,8 @@ module iecc_request_pipeline (
   output logic        cache_lookup_valid,
   output logic [2:0]  cache_lookup_mode,
   output logic [27:0] cache_lookup_addr,
+  output logic        cache_lookup_late,
+  output logic [27:0] cache_lookup_late_addr,
   output logic [8:0]  cache_lookup_old_word_id,
   output logic [2:0]  cache_lookup_old_entry,
   output logic        cache_lookup_fire,
@@ -129,6 +131,9 @@ module iecc_request_pipeline (
   logic [1:0]  q_count;
   logic        q_push;
   logic        q_pop;
+  logic [1:0]  head_after;
+  logic [7:0]  head_spare;
+  logic [4:0]  head_burst;
   logic        space;
 
   assign sch_req_ready = ready & reset_n;
@@ -223,20 +228,22 @@ module iecc_request_pipeline (
   assign s1_fire = s1_valid & s1_lookup & !table_steal & space & cache_lookup_ready;
   assign copy_entry_fire = copy_lookup & cache_lookup_ready;
 
+  // the cache looks up both addresses and takes the late one when cache_lookup_late is set
+  assign cache_lookup_addr = copy_entry_valid ? copy_entry_addr : s1_addr;
+  assign cache_lookup_late = head_late;
+  assign cache_lookup_late_addr = head_physical;
+
   always_comb begin
     cache_lookup_valid = s1_valid & s1_lookup;
     cache_lookup_mode = s1_write ? MODE_WRITE : MODE_READ;
-    cache_lookup_addr = s1_addr;
     cache_lookup_old_word_id = head_word_id_in;
     cache_lookup_old_entry = head_entry_in;
     if (head_late) begin
       cache_lookup_valid = 1'b1;
       cache_lookup_mode = head_mode;
-      cache_lookup_addr = head_physical;
     end else if (copy_entry_valid) begin
       cache_lookup_valid = 1'b1;
       cache_lookup_mode = MODE_COPY;
-      cache_lookup_addr = copy_entry_addr;
     end
   end
 
@@ -253,16 +260,15 @@ module iecc_request_pipeline (
       s2_seq <= 8'd0;
       s2_hazard <= 1'b0;
     end else begin
+      // the fields load every cycle and count only with s2_valid
       s2_valid <= s1_fire;
-      if (s1_fire) begin
-        s2_write <= s1_write;
-        s2_copy <= s1_copy;
-        s2_addr <= s1_addr;
-        s2_word_id <= cache_lookup_word_id;
-        s2_entry <= cache_lookup_entry;
-        s2_seq <= cache_lookup_seq;
-        s2_hazard <= s1_write & copy_read_fired & (s1_addr[4:0] == copy_pointer[4:0]);
-      end
+      s2_write <= s1_write;
+      s2_copy <= s1_copy;
+      s2_addr <= s1_addr;
+      s2_word_id <= cache_lookup_word_id;
+      s2_entry <= cache_lookup_entry;
+      s2_seq <= cache_lookup_seq;
+      s2_hazard <= s1_write & copy_read_fired & (s1_addr[4:0] == copy_pointer[4:0]);
     end
   end
 
@@ -272,6 +278,7 @@ module iecc_request_pipeline (
   assign table_compare_tag = s2_addr[27:11];
   assign s2_copy_match = table_hit & (table_state == 2'd2) & copy_active & (s2_addr[27:5] == copy_row);
   assign q_push = s2_valid;
+  assign head_after = (q_head == 2'(QUEUE - 1)) ? 2'd0 : q_head + 2'd1;
 
   // a write that may go to the spare keeps its update entry from applying until cycle 3
   assign cache_hold_valid = s2_valid & s2_write & table_hit & ((table_state == 2'd3) | s2_copy_match);
@@ -315,12 +322,34 @@ module iecc_request_pipeline (
       end
       if (q_pop) begin
         q_valid[q_head] <= 1'b0;
-        q_head <= (q_head == 2'(QUEUE - 1)) ? 2'd0 : q_head + 2'd1;
+        q_head <= head_after;
       end
       if (q_push) begin
         q_valid[q_tail] <= 1'b1;
       end
       q_count <= q_count + 2'(q_push) - 2'(q_pop);
+    end
+  end
+
+  // The spare index and burst of the queue head are kept in flops, because
+  // they address the late lookup in the check cache.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_spare <= 8'd0;
+      head_burst <= 5'd0;
+    end else begin
+      if (q_pop) begin
+        if (q_push && q_tail == head_after) begin
+          head_spare <= table_spare;
+          head_burst <= s2_addr[4:0];
+        end else begin
+          head_spare <= q_spare[head_after];
+          head_burst <= q_addr[head_after][4:0];
+        end
+      end else if (q_push && q_count == 2'd0) begin
+        head_spare <= table_spare;
+        head_burst <= s2_addr[4:0];
+      end
     end
   end
 
@@ -339,7 +368,7 @@ module iecc_request_pipeline (
   assign head_valid = q_count != 2'd0;
   assign head_write = q_write[q_head];
   assign head_addr = q_addr[q_head];
-  assign spare_row = {spare_base, q_spare[q_head]};
+  assign spare_row = {spare_base, head_spare};
   assign below_pointer = {1'b0, head_addr[4:0]} < copy_pointer;
   // a match from a copy that has ended since cycle 2 counts as retired
   assign copy_live = q_copy_match[q_head] & copy_active & (q_epoch[q_head] == copy_epoch);
@@ -350,7 +379,7 @@ module iecc_request_pipeline (
 
   // a request that reaches the spare row looks its check line up again, by the spare's address
   assign head_late = head_valid & (to_spare | (head_write & copy_live));
-  assign head_physical = {spare_row, head_addr[4:0]};
+  assign head_physical = {spare_row, head_burst};
   assign head_word_id_in = q_word_id[q_head];
   assign head_entry_in = q_entry[q_head];
 

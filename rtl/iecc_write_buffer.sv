@@ -49,7 +49,9 @@ module iecc_write_buffer (
   logic [255:0] beat_data [BEATS];
   logic [3:0]   beat_enable [BEATS];
   logic [31:0]  beat_check [BEATS];
+  logic         arrived;
   logic [3:0]   arrive_ptr;
+  logic [2:0]   fill_slot;
   logic [2:0]   command_ptr;
   logic [2:0]   transfer_ptr;
   logic [2:0]   send_ptr;
@@ -76,6 +78,10 @@ module iecc_write_buffer (
     end
   end
 
+  // a beat is written in the cycle the lanes present it and counts as
+  // arrived one cycle later
+  assign fill_slot = arrive_ptr[2:0] + 3'(arrived);
+
   for (genvar i = 0; i < BEATS; i++) begin : g_beat
     logic beat_clock;
     logic [255:0] data_q;
@@ -84,22 +90,16 @@ module iecc_write_buffer (
 
     iecc_clock_gate beat_gate (
       .clk         (clk),
-      .enable      (lane_valid && arrive_ptr[2:0] == i),
+      .enable      (lane_valid && fill_slot == i),
       .reset       (reset),
       .test_enable (test_enable),
       .gated_clk   (beat_clock)
     );
 
     always_ff @(posedge beat_clock) begin
-      if (reset) begin
-        data_q <= 256'd0;
-        enable_q <= 4'd0;
-        check_q <= 32'd0;
-      end else begin
-        data_q <= lane_data;
-        enable_q <= lane_enable;
-        check_q <= lane_check;
-      end
+      data_q <= lane_data;
+      enable_q <= lane_enable;
+      check_q <= lane_check;
     end
 
     assign beat_data[i] = data_q;
@@ -155,11 +155,7 @@ module iecc_write_buffer (
     );
 
     always_ff @(posedge copy_clock) begin
-      if (reset) begin
-        copy_q <= 256'd0;
-      end else begin
-        copy_q <= copy_beat_data;
-      end
+      copy_q <= copy_beat_data;
     end
 
     assign copy_data[b] = copy_q;
@@ -206,6 +202,7 @@ module iecc_write_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      arrived <= 1'b0;
       arrive_ptr <= 4'd0;
       command_ptr <= 3'd0;
       transfer_ptr <= 3'd0;
@@ -220,7 +217,8 @@ module iecc_write_buffer (
         order_keep[i] <= 1'b0;
       end
     end else begin
-      if (lane_valid) begin
+      arrived <= lane_valid;
+      if (arrived) begin
         arrive_ptr <= arrive_ptr + 4'd1;
       end
       if (check_valid) begin
@@ -275,7 +273,9 @@ module iecc_write_buffer (
   logic out_load;
   logic skid_load;
 
-  assign out_load = !out_valid | phy_wdata_ready;
+  // the beat and copy registers have no reset, so the output register loads
+  // only a beat that is sent and otherwise holds a known value for the port
+  assign out_load = (!out_valid | phy_wdata_ready) & (skid_valid | send);
   assign skid_load = out_valid & !phy_wdata_ready & send;
 
   iecc_clock_gate out_gate (
@@ -305,13 +305,8 @@ module iecc_write_buffer (
   end
 
   always_ff @(posedge skid_clock) begin
-    if (reset) begin
-      skid_data <= 256'd0;
-      skid_mask <= 32'd0;
-    end else begin
-      skid_data <= send_data;
-      skid_mask <= send_mask;
-    end
+    skid_data <= send_data;
+    skid_mask <= send_mask;
   end
 
   assign phy_wdata_valid = out_valid & reset_n;
