@@ -55,7 +55,8 @@
       "+test=core_reset",
       "+test=reg_port",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=error_counts"
     ]
   },
   "spec": "doc/specification.rst",

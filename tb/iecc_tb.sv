@@ -229,6 +229,17 @@ module iecc_tb;
     end
   end
 
+  // two-flop release: outputs stay low at the first edge after rst_n rises
+  always @(posedge rst_n) begin
+    @(posedge clk);
+    @(negedge clk);
+    if (rst_n && (sch_req_ready || sch_wdata_ready || sch_rdata_valid || phy_cmd_valid || phy_wdata_valid
+                  || phy_rdata_ready))
+      fail($sformatf("outputs active one edge after rst_n rose: req_ready %b wdata_ready %b rdata_valid %b cmd_valid %b PHY wdata_valid %b PHY rdata_ready %b",
+                     sch_req_ready, sch_wdata_ready, sch_rdata_valid, phy_cmd_valid, phy_wdata_valid,
+                     phy_rdata_ready));
+  end
+
   // register port
 
   task automatic reg_access(input bit write, input logic [7:0] word, input logic [31:0] value,
@@ -323,6 +334,28 @@ module iecc_tb;
     expected = {24'd0, model.exhausted, 6'd0, model.sweep_done};
     if (data !== expected) fail($sformatf("STATUS reads %h with nothing in flight, expected %h", data, expected));
   endtask
+
+  // STATUS while a copy runs, with the queue behind it known
+  task automatic check_status_copying(row_t spare, output bit checked);
+    logic [31:0] data;
+    logic [31:0] expected;
+    int queued = model.queue.size();
+    checked = 0;
+    read_register(REG_STATUS, data);
+    // the copy must still have several bursts to write after the read
+    if (spare_writes(spare) >= 28 || model.queue.size() != queued) return;
+    checked = 1;
+    expected = {24'd0, model.exhausted, 3'(queued), queued == QUEUE_DEPTH, 1'b1, 1'b0, model.sweep_done};
+    if (data !== expected) fail($sformatf("STATUS reads %h during a copy with %0d rows queued, expected %h", data, queued,
+                                          expected));
+  endtask
+
+  function automatic int spare_writes(row_t spare);
+    int count = 0;
+    foreach (command_history[i])
+      if (command_history[i].write && row_of(command_history[i].address) == spare) count++;
+    return count;
+  endfunction
 
   task automatic check_registers();
     check_register(REG_CTRL);
@@ -669,6 +702,7 @@ module iecc_tb;
       "core_reset": test_core_reset();
       "reg_port": test_reg_port();
       "random": test_random();
+      "error_counts": test_error_counts();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -133,16 +133,18 @@ task automatic test_misses();
   for (int i = 0; i < 64; i++) read_burst(cold_base + 28'h40 + addr_t'(i));
   wait_quiet();
 
-  // a dirty line evicted and read back at once
-  for (int set = 0; set < 4; set++) begin
+  // a dirty line evicted and read back at once; in the last four sets the writes settle first, so that the
+  // dirty line is the only victim the two conflicting reads can take
+  for (int set = 0; set < 8; set++) begin
     int x = 'h500 + set;
     command_history.delete();
     write_burst(line_address(x, 1), random_burst(), (set % 2 == 1) ? 8'h5A : 8'hFF);
-    if (set >= 2) write_burst(line_address(x, 6), random_burst());
+    if (set % 4 >= 2) write_burst(line_address(x, 6), random_burst());
+    if (set >= 4) wait_quiet();
     read_burst(line_address(x + 32, 0));
     read_burst(line_address(x + 64, 0));
     read_burst(line_address(x, 1));
-    if (set >= 2) read_burst(line_address(x, 6));
+    if (set % 4 >= 2) read_burst(line_address(x, 6));
     wait_quiet();
     begin
       addr_t check_line = check_address(CHECK_BASE_VALUE, 25'(x));
@@ -157,7 +159,11 @@ task automatic test_misses();
             fail($sformatf("check line %h filled again before its write-back", x));
         end
       end
-      if (write_back < 0 || fill_count != 2)
+      // without the settling wait the line can still be pinned by its updates when the second read looks up,
+      // and then the other line is evicted and this one stays cached
+      if (set < 4 && write_back < 0 && fill_count == 1)
+        $display("%0t check line %h stayed cached through the conflicting reads", $time, x);
+      else if (write_back < 0 || fill_count != 2)
         fail($sformatf("check line %h: %0d fills and %s write-back, expected fill, write-back, fill", x, fill_count,
                        write_back < 0 ? "no" : "a"));
     end
@@ -228,6 +234,13 @@ task automatic test_hazards();
     read_burst(address);
   end
   wait_quiet();
+
+  // writes with late data hold every update entry, and a read of each burst waits for its own write
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int k = 0; k < 8; k++) write_burst(base + addr_t'(8 * k + 1 + pass), random_burst(), 8'hFF, 40);
+    for (int k = 0; k < 8; k++) read_burst(base + addr_t'(8 * (pass == 0 ? k : 7 - k) + 1 + pass));
+    wait_quiet();
+  end
 
   // read then write of one burst
   for (int k = 0; k < 12; k++) begin
@@ -352,6 +365,28 @@ task automatic test_errors();
   wait_quiet();
   check_log(1);
   check_irq();
+
+  // every data and check position, in every lane of both beats
+  begin
+    addr_t sweep_base = line_address('h708, 0);
+    for (int n = 0; n < 72; n++) begin
+      preload_burst(sweep_base + addr_t'(n), random_burst());
+      for (int beat = 0; beat < 2; beat++)
+        for (int lane = 0; lane < 4; lane++)
+          if (n < 64) flip_data_bit(sweep_base + addr_t'(n), beat, lane, n);
+          else flip_check_bit(sweep_base + addr_t'(n), beat, lane, n - 64);
+    end
+    // eight bursts fill the log, so each group is checked before the next
+    for (int n = 0; n < 72; n++) begin
+      read_burst(sweep_base + addr_t'(n));
+      if (n % 8 == 7) begin
+        wait_quiet();
+        check_log(1);
+      end
+    end
+    check_irq();
+    clear_irq(7'h07);
+  end
 
   flush_cache();
   compare_dram();
@@ -625,6 +660,33 @@ task automatic test_core_reset();
   compare_dram();
   check_log(0, 1);
   check_registers();
+
+  // entries in every set before the reset, so the sweep must reach all 64 sets
+  for (int set = 0; set < 64; set++) begin
+    write_register(REG_TABLE_INDEX, {24'd0, 2'd3, 6'(set)});
+    write_register(REG_TABLE_DATA, {4'd0, 1'b1, 17'(set + 300), 8'(set), 2'd1});
+  end
+
+  // every line is clean after a reset, so reads and a flush write nothing back
+  core_reset(25.0);
+  configure_core();
+  for (int set = 0; set < 64; set++) begin
+    read_table_entry(6'(set), 3, entry);
+    if (entry[27]) fail($sformatf("table set %0d way 3 holds %h after the sweep", set, entry));
+  end
+  enable_core();
+  keep_history = 1;
+  command_history.delete();
+  for (int k = 0; k < 128; k++) read_burst(line_address('h800 + k, k % 8));
+  wait_quiet();
+  flush_cache();
+  foreach (command_history[i])
+    if (command_history[i].write) begin
+      fail($sformatf("write command to %h after a reset with only reads since", command_history[i].address));
+      break;
+    end
+  keep_history = 0;
+  check_registers();
 endtask
 
 // every register, unmapped words, flush, and the register-port reset
@@ -756,5 +818,110 @@ task automatic test_random();
   flush_cache();
   compare_dram();
   check_log(1);
+  check_registers();
+endtask
+
+// exact error counts through the threshold, both counter ways, and STATUS during copies
+task automatic test_error_counts();
+  row_t first = 23'h00_0A05;
+  row_t second = 23'h00_0B45;
+  row_t neighbour = 23'h00_0A0D;
+  row_t rows [3] = '{first, second, neighbour};
+  row_t spare = spare_row(SPARE_BASE_ROW, 8'd0);
+  addr_t first_a = row_address(first, 5'd0);
+  addr_t first_b = row_address(first, 5'd1);
+  addr_t second_a = row_address(second, 5'd8);
+  addr_t second_b = row_address(second, 5'd9);
+  addr_t neighbour_a = row_address(neighbour, 5'd16);
+  addr_t neighbour_b = row_address(neighbour, 5'd17);
+  int checked_reads = 0;
+  int waited = 0;
+
+  configure_core(10'd5);
+  enable_core(1);
+  phy_latency = 12;
+  keep_history = 1;
+
+  // two bursts with one corrected lane in each row; first and second share counter set 5, neighbour is set 13,
+  // and each row's pair sits in its own check-cache set
+  for (int r = 0; r < 3; r++) begin
+    for (int k = 0; k < 32; k++) preload_burst(row_address(rows[r], 5'(k)), random_burst());
+    flip_data_bit(row_address(rows[r], 5'(8 * r)), 0, r, 11 + 5 * r);
+    flip_data_bit(row_address(rows[r], 5'(8 * r + 1)), 1, (r + 1) % 4, 60 - 9 * r);
+  end
+
+  // clean bursts bring the check lines in, so the counted reads below are hits that return back to back
+  for (int r = 0; r < 3; r++) read_burst(row_address(rows[r], 5'(8 * r + 7)));
+  wait_quiet();
+
+  // alternating sets that differ in one bit, then the second row in way 1 of set 5
+  read_burst(first_a);
+  read_burst(neighbour_a);
+  read_burst(first_b);
+  read_burst(neighbour_b);
+  read_burst(second_a);
+  read_burst(second_b);
+  read_burst(second_a);
+  wait_quiet();
+  check_table_set(set_of_row(first));
+  check_table_set(set_of_row(neighbour));
+  check_register(REG_NEXT_SPARE);
+
+  // one below the threshold everywhere
+  read_burst(first_a);
+  read_burst(neighbour_a);
+  read_burst(first_b);
+  read_burst(neighbour_b);
+  read_burst(second_b);
+  wait_quiet();
+  check_table_set(set_of_row(first));
+  check_table_set(set_of_row(neighbour));
+  check_register(REG_NEXT_SPARE);
+  if (model.queue.size() != 0 || model.copy_active.size() != 0) fail("a row was offered below the threshold");
+  check_status_idle();
+  check_log(1);
+
+  // the fifth error of each row offers it; one copy runs and two rows wait
+  command_history.delete();
+  read_burst(first_a);
+  read_burst(neighbour_a);
+  read_burst(second_a);
+  wait_reads();
+  if (model.copy_active.size() != 1 || model.queue.size() != 2)
+    fail($sformatf("%0d copies and %0d queued rows after three rows reached the threshold",
+                   model.copy_active.size(), model.queue.size()));
+  while (spare_writes(spare) == 0 && waited < 4000) begin
+    @(posedge clk);
+    waited++;
+  end
+  for (int n = 0; n < 40 && spare_writes(spare) < 28; n++) begin
+    bit checked;
+    check_status_copying(spare, checked);
+    if (checked) checked_reads++;
+  end
+  $display("%0t STATUS checked %0d times during the first copy", $time, checked_reads);
+  if (checked_reads == 0) fail("the first copy ended before STATUS could be read during it");
+
+  waited = 0;
+  while ((model.copy_active.size() != 0 || model.queue.size() != 0) && waited < 40000) begin
+    @(posedge clk);
+    waited++;
+  end
+  wait_quiet(200);
+  keep_history = 0;
+  check_table_set(set_of_row(first));
+  check_table_set(set_of_row(neighbour));
+  check_register(REG_NEXT_SPARE);
+  check_status_idle();
+
+  // retired rows read from their spares and count nothing
+  for (int r = 0; r < 3; r++)
+    for (int k = 0; k < 24; k++) read_burst(row_address(rows[r], 5'(k)));
+  wait_quiet();
+
+  flush_cache();
+  compare_dram();
+  check_log(0, 1);
+  check_irq();
   check_registers();
 endtask
