@@ -118,7 +118,9 @@ a testbench run (``+test=NAME``) unless the column says otherwise.
        set stays pinned for good.
      - serious
      - The clock-gate wrapper ORs the synchronized reset into its enable.
-     - ``core_reset`` (reset with fills in flight)
+     - ``core_reset`` (reset with fills in flight); signoff's fault
+       ``gate_without_reset`` plants the unfixed gate, and the bench does
+       not yet catch it (an open item)
    * - L5
      - A core reset clears the core-side acknowledge and read data after the
        first ``reg_clk`` synchronizer stage has seen the acknowledge, so
@@ -126,7 +128,9 @@ a testbench run (``+test=NAME``) unless the column says otherwise.
      - moderate
      - Those core-side registers are reset by ``reg_rst_n`` only, and no new
        register request is answered while ``rst_n`` is low.
-     - ``core_reset`` (core reset during a register read)
+     - ``core_reset`` (core reset during a register read); signoff's
+       fault ``ack_cleared_by_core_reset`` plants the unfixed bridge, and
+       the bench does not yet catch it (an open item)
    * - L6
      - A fifth row that reaches the threshold while the retirement queue is
        full is cleared and dropped, or is never matched again because its

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Slacks are at the slow
+Each row is one flow run that decided something. The record
+`check-lines <check-lines/record.rst>`__ compares the two accepted check-cache sizes. Slacks are at the slow
 corner in the ``func`` mode with placement parasitics and ideal clocks unless
 the record says otherwise. Overflow is the global router's on M2 to M7.
 
@@ -25,4 +26,13 @@ the record says otherwise. Overflow is the global router's on M2 to M7.
      - 0
      - not routed
      - 14,955
-     - :doc:`place-1/record`
+     - `place-1 <place-1/record.rst>`__
+   * - place-2
+     - detailed placement
+     - -348.2
+     - -241.7
+     - +10.5
+     - 0
+     - not routed
+     - 15,425
+     - `place-2 <place-2/record.rst>`__

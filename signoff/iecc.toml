@@ -32,3 +32,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# unfixed designs of the review's findings, which the bench must catch
+[[fault]]
+patch = "tests/faults/gate_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_cleared_by_core_reset.patch"
+fails = "bench"

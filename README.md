@@ -10,7 +10,7 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/place-1/layout.png" width="175" alt="placed layout of run place-1">
+<img src="runs/place-2/layout.png" width="175" alt="placed layout of run place-2">
 
 The block is **not signed off**. The table below gives the specification's
 targets against the latest measured figures, and `signoff/pending` lists
@@ -18,23 +18,26 @@ every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -748.5 ps after placement | run place-1 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -348.2 ps after placement | run place-2 |
 | register-port clock | 5.0 ns, asynchronous | not yet timed on its own | |
-| hold at SS and FF | slack >= 0 | +10.5 ps at SS after placement, FF not yet timed | run place-1 |
+| hold at SS and FF | slack >= 0 | +10.5 ps at SS after placement, FF not yet timed | run place-2 |
 | read throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | write throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | request to remapped command | at most 5 cycles | 5 cycles | bench run latency |
-| SLVT share | at most 32% of cells | 6.4% | run place-1 |
-| outline | 2:1, 52% starting utilization | 139.1 x 276.2 um, 50.6% at floorplan | run place-1 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-1 |
-| layers | M1 to M7 | derived stack has no layer above M7 | run place-1 |
+| SLVT share | at most 32% of cells | 7.6% | run place-2 |
+| outline | 2:1, 52% starting utilization | 139.1 x 276.2 um, set from the first synthesis at 52% | run place-1 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-2 |
+| layers | M1 to M7 | derived stack has no layer above M7 | run place-2 |
 | static IR drop | at most 3% per rail | not yet analysed | |
-| scan shift | 100 MHz, full scan | flops swapped to scan flops, chains not yet stitched | run place-1 |
-| size | about 50,000 placed cells | 95,491 placed cells and 5,002 taps | run place-1 |
+| scan shift | 100 MHz, full scan | flops swapped to scan flops, chains not yet stitched | run place-2 |
+| size | about 50,000 placed cells | 100,511 placed cells and 5,002 taps, `CHECK_LINES` 64 | run place-2 |
 
 The bench figures come from `signoff run signoff/iecc.toml --only
-lock,design,bench` on the RTL of the commit that added the top level. The
-run records in `runs/` give the flow figures and the reports behind them.
+lock,design,bench,coverage,mutants` on the RTL of run place-2, where bench,
+coverage and mutants passed. The run records in `runs/` give the flow
+figures and the reports behind them. The block is about twice the planned
+size, and its setup miss lies in the check-byte cache's control; both are the
+next RTL work, as the place-2 record explains.
 
 ## Layout of the repository
 
