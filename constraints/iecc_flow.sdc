@@ -2,3 +2,8 @@
 # free, so that repair sees the shift paths as well
 set ::iecc_scan_free 1
 source $::env(IECC_FUNC_SDC)
+
+# Sign-off holds scan_en constant in both modes (low in func, high in shift),
+# so no path from it is timed there. Here it would be timed against the core
+# period and would take the setup repair for its 21,000 loads.
+set_false_path -from [get_ports scan_en] ;# constant in every sign-off mode
