@@ -87,10 +87,20 @@ namespace eval iecc_tree {
   }
 }
 
-# Each SRAM clock pin goes onto an ungated leaf net of its own clock whose
-# buffer lies within reach: the one that clocks most of the registers around
-# the macro, else the nearest.
-set reach [expr {30.0 * $dbu}]
+# Each SRAM clock pin goes onto an ungated clock net whose driver lies within
+# reach and whose arrival comes closest to 90 ps (slow corner) before the
+# earliest register around the macro. The macro then meets its 50 ps hold
+# time and the hold uncertainty without buffers on its 256-bit data inputs,
+# and the read paths out of the macro start earlier too. Hung on the nearest
+# leaf, the macros were clocked 25 to 75 ps after the mean register, and hold
+# repair ran out of buffers on their inputs (run route-2).
+set ::clock_tree_built 1
+read_sdc $::env(IECC_CTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set lead 90.0
+set reach [expr {60.0 * $dbu}]
 dict for {name root_name} $::iecc_macro_clocks {
   set inst [$block findInst $name]
   set pin [get_pins -of_objects [get_cells $name] -filter is_clock]
@@ -99,46 +109,90 @@ dict for {name root_name} $::iecc_macro_clocks {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set leaves {}
-  foreach net [iecc_tree::ungated_nets [$block findNet $root_name]] {
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [iecc_tree::is_register [$load getInst]]} {
-        set box [[iecc_tree::driver $net] getBBox]
-        dict set leaves [$net getName] [list 0 [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
-        break
-      }
+  set registers [iecc_tree::partners $inst]
+  if {[llength $registers] == 0} {
+    error "clock tree: $name has no register near its data pins"
+  }
+  set earliest ""
+  foreach register $registers {
+    set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
     }
   }
-  if {[dict size $leaves] == 0} {
-    error "clock tree: $root_name reaches no register below its buffers"
-  }
-  foreach register [iecc_tree::partners $inst] {
-    set net [[$register findITerm CLK] getNet]
-    if {$net ne "NULL" && [dict exists $leaves [$net getName]]} {
-      dict set leaves [$net getName] [lreplace [dict get $leaves [$net getName]] 0 0 \
-        [expr {[lindex [dict get $leaves [$net getName]] 0] + 1}]]
-    }
-  }
+  set target [expr {$earliest - $lead}]
 
+  # cost: ps from the target, plus half a ps for each um of wire to the pin
   set best ""
-  dict for {leaf score} $leaves {
-    lassign $score votes distance
-    if {$distance > $reach} {
-      set votes 0
+  foreach net [iecc_tree::ungated_nets [$block findNet $root_name]] {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
     }
-    if {$best eq "" || $votes > [lindex $best 0] || ($votes == [lindex $best 0] && $distance < [lindex $best 1])} {
-      set best [list $votes $distance $leaf]
+    set driver [iecc_tree::driver $net]
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set arrival [get_property [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"] arrival_max_rise]
+    set cost [expr {abs($arrival - $target) + 0.5 * $distance / $dbu}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
     }
   }
-  $iterm connect [$block findNet [lindex $best 2]]
-  utl::info FLW 911 [format "%s clocked from %s, beside %d of its registers, %.1f um from the buffer" \
-    $name [lindex $best 2] [lindex $best 0] [expr {[lindex $best 1] / double($dbu)}]]
+  if {$best eq ""} {
+    error "clock tree: no clock buffer within reach of $name"
+  }
+  lassign $best cost net arrival distance
+  $iterm connect $net
+  utl::info FLW 911 [format "%s clocked from %s at %.1f ps, %.1f ps before its earliest register, %.1f um from the buffer" \
+    $name [$net getName] $arrival [expr {$earliest - $arrival}] [expr {$distance / double($dbu)}]]
 }
 
-# constraints again, so that port budgets count from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(IECC_CTS_SDC)
-set_propagated_clock [all_clocks]
+# Chains were stitched by location before the tree existed, so neighbours on
+# a chain often sit on different leaves, and the shift path between them
+# missed hold by the skew. Each chain keeps its flops and its last flop, and
+# flops of one clock net now follow each other, in their earlier order.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set head [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set flops {}
+  set net $head
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+
+  set groups {}
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $groups] [list [lindex $flops end]]]
+  set previous $head
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  utl::info FLW 913 "scan chain $chain: [llength $order] flops on [dict size $groups] clock nets"
+}
+
+# timing again with the macros and the chains in place
 estimate_parasitics -placement
 
 # setup repair capped; hold at both corners, and the stage goes on when
