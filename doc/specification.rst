@@ -528,7 +528,8 @@ With about 6,500 um2 of standard cells (section Size) at 52% starting
 utilization, the core needs (5,043 + 6,500) / 0.52 = 22,200 um2. A 2:1
 rectangle of that area is 105 um wide and 210 um tall. The outline is set from
 the synthesized netlist, with flops at their scan size and the macros
-counted, and follows the RTL until it is frozen. The synthesis of run
+counted, and follows the RTL until it is frozen. The RTL is frozen from
+commit ab92ed6, so the outline below stands. The synthesis of run
 place-8 (77,708 cells, 13,222 um2 with scan flops) gives a core of 132.57 x
 265.14 um and a die of 134.730 x 267.300 um. Runs up to place-8 used the die
 of 139.104 x 276.210 um set from the first synthesis (64 check lines,
@@ -613,11 +614,23 @@ Clocking
 
 The ``clk`` tree starts at the middle of the east edge. The port registers
 along the west edge are balanced to within 30 ps of their mean arrival, and the
-port budgets count from that mean. The macros' clock pins are hung on the
-register tree after clock tree synthesis, each on the branch that clocks the
-registers that it talks to. The clock gates sit beside the flops that they
-drive. The ``reg_clk`` tree serves only the ``reg_clk`` side of the bridge
-under the north edge.
+port budgets count from that mean. The ``reg_clk`` tree serves only the
+``reg_clk`` side of the bridge under the north edge.
+
+A clock gate is reached earlier than its flops by the depth of the tree below
+it, and its enable loses that much of the cycle. Before the tree is built,
+every gate over 16 flops is therefore copied, one copy for each group of 6 to
+12 of its flops, split by location and placed at the group's centre. Every
+copy takes the gate's enable and test enable, so each flop sees the clock
+that the RTL gives it. A gate with 260 flops had about 200 ps of tree below it
+(run route-2).
+
+The macros' clock pins are taken off the clock before the tree is built and
+are hung on the register tree afterwards, each on the clock net within 60 um
+whose arrival lies closest to 90 ps before the earliest register around the
+macro. The macro's 50 ps hold time on its data inputs is then met without
+buffers, and the read paths out of the macro start earlier. The paths into
+the macro lose as much time.
 
 Power grid
 ----------
@@ -717,6 +730,12 @@ the east edge. Each scan port has its own buffer.
      - ``reg_clk``
      - the ``reg_clk`` side of the bridge (77 flops in run route-1)
 
+Once the clock tree is built, each chain keeps its flops and its last flop,
+and its flops are ordered again so that those on one clock net follow each
+other, in their order by location. The shift path between two flops on one
+leaf then sees no skew. Ordered by location alone, 7,772 shift paths missed
+hold at FF after the tree (run route-2).
+
 No chain crosses between clocks, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the test enable of all clock gates, and gated flops
 shift as well. ASAP7's scan flop has only an inverted output, so each stage
@@ -769,6 +788,14 @@ Timing budgets
 
 The inside budgets count from the mean clock arrival at the port registers.
 Each exception in the constraints carries a written reason.
+
+The flow reads the ``func`` constraints with ``scan_en`` and the scan inputs
+left free, so that repair also sees the shift paths, and adds one exception of
+its own: no path from ``scan_en`` is timed. Sign-off holds ``scan_en`` by case
+analysis in both modes (low in ``func``, high in ``shift``), so no path from
+it exists in either, and the exception leaves out only what sign-off never
+times. Without it, the 21,000 loads of ``scan_en`` were timed against the core
+period and took the setup repair after the tree (run route-2).
 
 The tightest internal path is the remap in cycle 2. It runs from the
 indirection macros through the 4-way 17-bit compare, the valid and state
@@ -843,8 +870,9 @@ Their properties, what they leave out, and the bench tests made from their
 counterexamples are listed in Protocol models.
 
 Sign-off is the ``signoff`` command with the configuration for ``iecc``. CI
-runs its lock, design and bench groups on every landing (mutants once the
-testbench passes, coverage from RTL freeze), the flow through global placement,
+runs its lock, design, bench, mutant and coverage checks on every landing
+(coverage since the RTL was frozen at commit ab92ed6), the flow through global
+placement,
 the early check on the placed database, and a check of the placed design
 against the floorplan and scan targets. ``make signoff`` rebuilds the block
 from a clean checkout to GDS and runs all checks, together with the project's

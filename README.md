@@ -32,6 +32,10 @@ every open item.
 | scan shift | 100 MHz, full scan | eight chains stitched by location after global placement and traced in CI; the shift simulation has not yet run on a routed netlist | run route-1 |
 | size | about 50,000 placed cells | 76,711 placed cells and the taps, `CHECK_LINES` 32 | run place-8 |
 
+The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test, and
+its commit message names it.
+
 The bench figures come from `signoff run signoff/iecc.toml --only
 lock,design,bench,coverage,mutants,faults` on the RTL of run place-8, where
 every one of those checks passed (coverage 99% of lines, 98% of branches).
@@ -68,7 +72,7 @@ The test command, which CI runs at every landing:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff`, the flow
+It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
 the floorplan check with its fault copies.
 
