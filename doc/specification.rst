@@ -619,8 +619,8 @@ port budgets count from that mean. The ``reg_clk`` tree serves only the
 
 A clock gate is reached earlier than its flops by the depth of the tree below
 it, and its enable loses that much of the cycle. Before the tree is built,
-every gate over 16 flops is therefore copied, one copy for each group of 6 to
-12 of its flops, split by location and placed at the group's centre. Every
+every gate over 32 flops is therefore copied, one copy for each group of 12 to
+24 of its flops, split by location and placed at the group's centre. Every
 copy takes the gate's enable and test enable, so each flop sees the clock
 that the RTL gives it. A gate with 260 flops had about 200 ps of tree below it
 (run route-2).

@@ -20,11 +20,12 @@ utl::info FLW 910 "[dict size $::iecc_macro_clocks] macro clock pins taken off t
 # below it, so its clock pin is reached that much earlier than the flops and
 # its enable loses as much of the cycle: after the tree of run route-2, 95
 # enables missed setup by up to 150 ps and no other endpoint by more than
-# 25 ps. Each gate over 16 flops is therefore copied, one copy for each group
-# of 6 to 12 flops, split by location and placed at the group's centre. With
-# groups of up to 24 the copies still had about 85 ps of tree below them, and
-# enables missed by up to 63 ps. Every copy takes the same enable and test
-# enable, so each flop still sees exactly the clock that the RTL gives it.
+# 25 ps. Each gate over 32 flops is therefore copied, one copy for each group
+# of 12 to 24 flops, split by location and placed at the group's centre.
+# Groups of 6 to 12 did worse (setup -86 ps against -63 ps after repair),
+# because each enable then fans out to twice as many copies. Every copy takes
+# the same enable and test enable, so each flop still sees exactly the clock
+# that the RTL gives it.
 namespace eval iecc_gates {
   proc registers_below {net} {
     set found {}
@@ -64,8 +65,8 @@ namespace eval iecc_gates {
 }
 
 set block [ord::get_db_block]
-set gate_limit 16
-set group_size 12
+set gate_limit 32
+set group_size 24
 set copies 0
 set split_gates 0
 foreach gate [$block getInsts] {

@@ -91,12 +91,15 @@ cycle::
   1037.1   data required time
   -149.8   slack (VIOLATED)   read_tracker.g_fifo[7].fifo_gate.gate/ENA
 
-Every gate over 16 flops is now copied before the tree, one copy for each
-group of 6 to 12 flops, split by location. A first trial with groups of up to
-24 flops (218 gates split into 868 more copies) needed 5,061 hold buffers and
-met hold with the margin, and left setup at -62.8 ps with 124 misses, all of
-them enables, since the copies still had about 85 ps of tree below them. That
-led to the smaller groups of run route-3.
+Every gate over 32 flops is now copied before the tree, one copy for each
+group of 12 to 24 flops, split by location. In a trial on this run's placed
+database, 218 gates were split into 868 more copies. It needed 5,061 hold
+buffers and met hold with the margin, and left setup at -62.8 ps with 124
+misses, all of them enables, since the copies still had about 85 ps of tree
+below them. A second trial with groups of 6 to 12 flops (1,991 more copies)
+did worse, at -86.0 ps after repair and 3,640 hold misses before it, because
+each enable then reaches twice as many copies. Its hold repair was not run
+to the end.
 
 .. list-table::
    :header-rows: 1
@@ -137,5 +140,5 @@ Not checked
 -----------
 
 Global and detailed routing, extraction, GDS and sign-off were not reached.
-The trial with groups of 24 flops was run on this run's placed database in a
-build folder of its own and is not repeated by ``make``.
+The two trials were run on this run's placed database in a build folder of
+their own and are not repeated by ``make``.
