@@ -80,11 +80,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
   -root_buf BUFx12_ASAP7_75t_L
 
-# Setup repair is capped: the worst 1% of the failing endpoints, 100 moves
-# on the worst and one on each of the others, no last gasp. On the RTL of run
-# route-1, which missed the period by about 350 ps, unbounded repair made
-# about 45 moves a minute.
-export TNS_END_PERCENT = 1
+# Setup repair covers every failing endpoint, with 100 moves on the worst
+# and no last gasp. Once the gates were copied, the misses after the tree
+# were about 120 enables whose paths carry weak cells (NAND2x1 at 210 ps of
+# slew), and the worst 1% alone left them at -62.8 ps (run route-2). On the
+# RTL of run route-1, which missed the period by about 350 ps everywhere,
+# such repair made only about 45 moves a minute.
+export TNS_END_PERCENT = 100
 export IECC_SETUP_MOVES = 100
 export SKIP_LAST_GASP = 1
 
