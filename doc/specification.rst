@@ -879,6 +879,8 @@ from a clean checkout to GDS and runs all checks, together with the project's
 own scripts: a scan shift simulation through every chain, a four-state
 simulation (Icarus) in which no control output is unknown after reset, a check
 of the routed GDS for shapes on M8, M9, V7 and V8, and each target that the
-command does not measure. Timing is signed off in both modes at SS, TT and FF.
+command does not measure. The block is one flat level with no hardened
+partition, so its timing is complete at this level and no timing across a
+hierarchy is run. Timing is signed off in both modes at SS, TT and FF.
 Figures in this specification that are not derived here are to be measured
 in the runs that their text names, and the results are kept in the run records.
