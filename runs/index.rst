@@ -6,7 +6,9 @@ Each row is one flow run that decided something. The record
 corner in the ``func`` mode with placement parasitics and ideal clocks unless
 the record says otherwise. Overflow is the global router's on M2 to M7. The
 records `ir-1 <ir-1/record.rst>`__ and `ir-2 <ir-2/record.rst>`__ estimate the
-static drop of the supply grid fed at the die edges.
+static drop of the supply grid fed at the die edges. The route runs give the
+flow's own figures at the last stage reached, with propagated clocks, both
+corners and the flow's constraints, as their records say.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +103,21 @@ static drop of the supply grid fed at the die edges.
      - not routed
      - 17,857
      - `route-1 <route-1/record.rst>`__
+   * - route-2
+     - clock tree
+     - -198.8
+     - -82.7
+     - -101.4
+     - not routed
+     - not routed
+     - not measured
+     - `route-2 <route-2/record.rst>`__
+   * - route-3
+     - global routing
+     - -65.4
+     - -1.8
+     - -29.0
+     - 0
+     - not routed
+     - 14,886 (after the tree)
+     - `route-3 <route-3/record.rst>`__

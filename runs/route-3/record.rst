@@ -1,0 +1,107 @@
+route-3: the frozen RTL to GDS
+==============================
+
+The RTL frozen at commit ab92ed6 was taken from synthesis to GDS with the
+fixes that run route-2 called for: the flow times no path from ``scan_en``,
+every clock gate over 32 flops is copied per group of 12 to 24 flops before
+the tree, the SRAM clocks are hung 90 ps before their earliest register, the
+scan chains are ordered by clock net after the tree, and setup repair after
+the tree covers every failing endpoint. Figures are the flow's own at 8
+threads unless a line says otherwise.
+
+Clock tree
+----------
+
+::
+
+  [INFO FLW-0914] 218 clock gates over 32 flops split into 868 more copies
+  [INFO FLW-0911] hold_buffer.high_lanes.memory clocked from clknet_leaf_148_clk at 293.3 ps, 74.7 ps before its earliest register, 3.0 um from the buffer
+  [INFO FLW-0913] scan chain 0: 3071 flops on 377 clock nets
+  [INFO RSZ-0094] Found 544 endpoints with setup violations.
+  [INFO RSZ-0046] Found 2334 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 5067 hold buffers.
+  worst slack max -45.89
+  worst slack min 7.81
+
+Setup repair over all 544 failing endpoints took 2 minutes and left 52,
+all of them clock-gate enables, the worst ``request_pipeline.head_gate``
+at -45.9 ps. The stage took 9 minutes. Arrivals at the slow corner with
+placement parasitics (own clock report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - farthest from the mean (ps)
+   * - all on ``clk``, SRAMs included
+     - 21,514
+     - 268.1
+     - 380.1
+     - 426.5
+     - 112.0
+   * - scheduler port registers
+     - 396
+     - 341.9
+     - 373.3
+     - 404.5
+     - 31.4
+   * - PHY-side port registers
+     - 499
+     - 354.3
+     - 376.1
+     - 407.6
+     - 31.5
+   * - register port registers on ``reg_clk``
+     - 74
+     - 134.9
+     - 145.7
+     - 148.7
+     - 10.9
+   * - clock-gate inputs
+     - 1,121
+     - 69.5
+     - 294.5
+     - 340.5
+     - 225.0
+
+The own report finds port registers through at most six cells from the
+port, so some registers behind hold buffers on the inputs are not counted
+(593 scheduler port registers in route-2).
+
+Global routing
+--------------
+
+The first attempt kept the tree builder's non-default rule of double
+spacing on its root nets, now about 2,300 of them. The router counted up to
+200 tracks on one edge for such a net::
+
+  violation type: Horizontal congestion
+    srcs: net:clknet_0_read_tracker.in_gate.gate_part_9_clk
+    comment: capacity:19 usage:200 overflow:181
+
+About 9,500 edges still overflowed after 30 extra rounds. The router then
+took the rule off the worst nets itself (GRT-0273) and started 30 more
+rounds, which stood at 6,600 edges after 10, so the run was stopped. The
+rule is now taken off every clock net before global routing (2,261 nets),
+and the router had no overflow after 9 extra rounds::
+
+  M5              745594        231795           31.09%             0 /  0 /  0
+  M6              232415         44452           19.13%             0 /  0 /  0
+  M7              238637         29558           12.39%             0 /  0 /  0
+  Total          3726506       1365094           36.63%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 984366 um
+
+The remaining congestion lies over the read tracker's slot registers in
+the middle of the die and over the check-cache tags in the north-east
+(``congestion.png``), where the copied gates' leaf nets run. After the
+slew and capacitance repair on global-route parasitics::
+
+  tns max -1782.90
+  wns max -65.41
+  worst slack min -28.95
+
+Global routing took 20 minutes and 3.7 GB.
