@@ -10,7 +10,7 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/place-8/layout.png" width="175" alt="placed layout of run place-8">
+<img src="runs/route-2/layout.png" width="175" alt="layout of run route-2 after the clock tree">
 
 The block is **not signed off**. The table below gives the specification's
 targets against the latest measured figures, and `signoff/pending` lists
@@ -18,9 +18,10 @@ every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +43.6 ps after placement, no timing repair, ideal clocks | run place-8 |
-| register-port clock | 5.0 ns, asynchronous | not yet timed on its own | |
-| hold at SS and FF | slack >= 0 | +10.5 ps at SS after placement, FF not yet timed | run place-8 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -65.4 ps after global routing, the flow's own timing with global-route parasitics; +43.6 ps after placement with ideal clocks (place-8) | run route-3 |
+| register-port clock | 5.0 ns, asynchronous | no miss on `reg_clk` after the tree, where every miss is on `clk`; not yet signed off | run route-3 |
+| hold at SS and FF | slack >= 0 | -29.0 ps after global routing; +7.8 ps after the tree with 5,067 hold buffers | run route-3 |
+| port registers | within 30 ps of their mean clock arrival | 31.4 ps (scheduler side), 31.5 ps (PHY side) at SS after the tree, placement parasitics | run route-3 |
 | read throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | write throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | request to remapped command | at most 5 cycles | 5 cycles | bench run latency |
@@ -29,20 +30,25 @@ every open item.
 | wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-8 |
 | layers | M1 to M7 | derived stack has no layer above M7 | run place-8 |
 | static IR drop | at most 3% (21 mV) per rail | 17.6 mV VDD, 17.7 mV VSS, estimate with the supply fed at the die edges | run ir-2 |
-| scan shift | 100 MHz, full scan | eight chains stitched by location after global placement and traced in CI; the shift simulation has not yet run on a routed netlist | run route-1 |
-| size | about 50,000 placed cells | 76,711 placed cells and the taps, `CHECK_LINES` 32 | run place-8 |
+| scan shift | 100 MHz, full scan | eight chains stitched by location after global placement and ordered by clock net after the tree, traced in CI; the shift simulation has not yet run on a routed netlist | run route-3 |
+| size | about 50,000 placed cells | 88,218 cells after the tree (5,067 hold buffers, 1,121 clock gates, 5,179 clock buffers) besides 4,851 taps, `CHECK_LINES` 32 | run route-3 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
 The bench figures come from `signoff run signoff/iecc.toml --only
-lock,design,bench,coverage,mutants,faults` on the RTL of run place-8, where
-every one of those checks passed (coverage 99% of lines, 98% of branches).
-The run records in `runs/` give the flow figures and the reports behind them.
-The block is about one and a half times the planned size, mostly in the read
-tracker and the check-byte cache's control. The IR figure rests on estimated
-power at placement, before the clock tree, on the RTL of run place-2.
+lock,design,bench,coverage,mutants,faults` on the frozen RTL, where every one
+of those checks passed (coverage 99% of lines, 98% of branches). On the
+database of run route-3 after the tree, the gate-level bench (`gatesim`),
+equivalence with the synthesized netlist (`equiv`), `structure` and
+`crossings` passed, and the proof against the RTL (`rtl`) failed because it
+pairs only part of the registers; `signoff/pending` gives the figures. The
+run records in `runs/` give the flow figures and the reports behind them.
+The block is about 1.8 times the planned size, mostly in the read tracker and
+the check-byte cache's control, the hold buffers and the clock tree. The IR
+figure rests on estimated power at placement, before the clock tree, on the
+RTL of run place-2.
 
 ## Layout of the repository
 
