@@ -33,6 +33,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# Every register of the RTL is kept, so that the rtl check of sign-off can
+# pair the netlist with the RTL register by register. Yosys otherwise merges
+# equal flops, such as the byte enables of a lane and the two core reset
+# synchronizers.
+export SYNTH_CANONICALIZE_TCL = $(IECC_FLOW)/synth_registers.tcl
+
 # floorplan
 # 52% utilization of the synthesis of run place-8 (CHECK_LINES 32), with
 # flops at their scan size and the macros counted, on a 2:1 outline

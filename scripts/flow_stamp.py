@@ -21,7 +21,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # prefixes of its results. The constraints come in at 1_synth: yosys reads
 # only the clock period, which the configuration sets.
 STAGES = [
-    ("yosys", ["cells and corners", "synthesis"], ["design.json"], ["1_1_", "1_2_"]),
+    ("yosys", ["cells and corners", "synthesis"], ["design.json", "flow/synth_*.tcl"],
+     ["1_1_", "1_2_"]),
     ("synth", [], ["constraints/*.sdc"], ["1_synth"]),
     ("floorplan", ["floorplan"],
      ["flow/post_floorplan.tcl", "flow/pins.tcl", "flow/scan_swap.tcl",
