@@ -113,11 +113,11 @@ corners and the flow's constraints, as their records say.
      - not measured
      - `route-2 <route-2/record.rst>`__
    * - route-3
-     - global routing
-     - -65.4
-     - -1.8
-     - -29.0
+     - GDS
+     - -49.0
+     - -2.0
+     - -36.9
      - 0
-     - not routed
+     - 0 (router)
      - 14,886 (after the tree)
      - `route-3 <route-3/record.rst>`__

@@ -105,3 +105,90 @@ slew and capacitance repair on global-route parasitics::
   worst slack min -28.95
 
 Global routing took 20 minutes and 3.7 GB.
+
+Layout
+------
+
+.. image:: layout.png
+
+The picture is of the routed database, the congestion picture
+(``congestion.png``) of the global route.
+
+Detailed routing and the final stage
+------------------------------------
+
+Detailed routing ended clean after ten passes and 1 hour 57 minutes at
+17.5 GB::
+
+  violations by pass: 71,754  20,510  18,338  2,183  379  190  48  12  12  0
+  Total wire length = 803139 um.
+  Total number of vias = 1168931.
+
+Most of the early violations were on M2 and M3 (corner spacing and
+end-of-line keep-out), where the pins of the dense read-tracker and
+check-cache regions are reached. The final stage's own timing, on the
+extracted parasitics, at the slow and fast corners::
+
+  tns max -2045.38
+  wns max -49.03
+  read_tracker.g_fifo[0].fifo_gate.gate_part_3/ENA  ... -49.03 (VIOLATED)   slow
+  write_buffer.out_valid$_SDFFE_PN0P_/D              ... -12.01 (VIOLATED)   slow, hold
+  write_buffer.out_valid$_SDFFE_PN0P_/SI             ... -36.88 (VIOLATED)   fast, hold
+
+Slew misses remain on the ``scan_en`` tree (up to 364 ps at a flop's SE
+pin against 320 ps) and on some gate enables (up to 376 ps), which the
+repair after global routing had met on global-route parasitics. The clock
+report on the extracted layout puts the port registers further from their
+mean than after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers (slow corner, extracted)
+     - count
+     - mean (ps)
+     - farthest from the mean (ps)
+   * - all on ``clk``, SRAMs included
+     - 21,514
+     - 395.0
+     - 126.0
+   * - scheduler port registers
+     - 396
+     - 384.5
+     - 54.5
+   * - PHY-side port registers
+     - 499
+     - 387.3
+     - 81.7
+   * - register port registers on ``reg_clk``
+     - 74
+     - 140.9
+     - 10.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own timing)
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - run time
+   * - clock tree and repair
+     - -45.9
+     - -1.4
+     - +7.8
+     -
+     - 9 min
+   * - global route and repair
+     - -65.4
+     - -1.8
+     - -29.0
+     - 0
+     - 20 min
+   * - detailed route, extracted
+     - -49.0
+     - -2.0
+     - -36.9 (FF)
+     - 0 violations
+     - 1 h 57 min
