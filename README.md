@@ -10,7 +10,7 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-2/layout.png" width="175" alt="layout of run route-2 after the clock tree">
+<img src="runs/route-3/layout.png" width="175" alt="routed layout of run route-3">
 
 The block is **not signed off**. The table below gives the specification's
 targets against the latest measured figures, and `signoff/pending` lists
@@ -18,37 +18,41 @@ every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -65.4 ps after global routing, the flow's own timing with global-route parasitics; +43.6 ps after placement with ideal clocks (place-8) | run route-3 |
-| register-port clock | 5.0 ns, asynchronous | no miss on `reg_clk` after the tree, where every miss is on `clk`; not yet signed off | run route-3 |
-| hold at SS and FF | slack >= 0 | -29.0 ps after global routing; +7.8 ps after the tree with 5,067 hold buffers | run route-3 |
-| port registers | within 30 ps of their mean clock arrival | 31.4 ps (scheduler side), 31.5 ps (PHY side) at SS after the tree, placement parasitics | run route-3 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -60.2 ps in `func`, 137 of 45,163 endpoints (sign-off of the routed layout) | run route-3 |
+| register-port clock | 5.0 ns, asynchronous | met, worst `reg_clk` path +2.777 ns at SS | run route-3 |
+| hold at SS and FF | slack >= 0 | -11.9 ps at SS, -36.9 ps at FF (4 and 46 endpoints) | run route-3 |
+| port registers | within 30 ps of their mean clock arrival | 54.5 ps (scheduler side), 81.7 ps (PHY side) at SS, extracted, own clock report | run route-3 |
 | read throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | write throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | request to remapped command | at most 5 cycles | 5 cycles | bench run latency |
-| SLVT share | at most 32% of cells | 4.8% | run place-8 |
+| SLVT share | at most 32% of cells | 5.4% (4,799 of 88,218 cells) | run route-3 |
 | outline | 2:1, 52% starting utilization | 134.7 x 267.3 um, set at 52% from the synthesis of the 32-line RTL; runs up to place-8 used 139.1 x 276.2 um from the first synthesis | flow configuration, run place-8 |
 | wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-8 |
-| layers | M1 to M7 | derived stack has no layer above M7 | run place-8 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-3 |
 | static IR drop | at most 3% (21 mV) per rail | 17.6 mV VDD, 17.7 mV VSS, estimate with the supply fed at the die edges | run ir-2 |
-| scan shift | 100 MHz, full scan | eight chains stitched by location after global placement and ordered by clock net after the tree, traced in CI; the shift simulation has not yet run on a routed netlist | run route-3 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-3 |
 | size | about 50,000 placed cells | 88,218 cells after the tree (5,067 hold buffers, 1,121 clock gates, 5,179 clock buffers) besides 4,851 taps, `CHECK_LINES` 32 | run route-3 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-The bench figures come from `signoff run signoff/iecc.toml --only
-lock,design,bench,coverage,mutants,faults` on the frozen RTL, where every one
-of those checks passed (coverage 99% of lines, 98% of branches). On the
-database of run route-3 after the tree, the gate-level bench (`gatesim`),
-equivalence with the synthesized netlist (`equiv`), `structure` and
-`crossings` passed, and the proof against the RTL (`rtl`) failed because it
-pairs only part of the registers; `signoff/pending` gives the figures. The
-run records in `runs/` give the flow figures and the reports behind them.
-The block is about 1.8 times the planned size, mostly in the read tracker and
-the check-byte cache's control, the hold buffers and the clock tree. The IR
-figure rests on estimated power at placement, before the clock tree, on the
-RTL of run place-2.
+The whole sign-off (`signoff run signoff/iecc.toml`, both modes at SS, TT
+and FF) was run on the routed layout of run route-3. Of the checks that had
+ended when these figures were taken, lock, placement, size, design,
+structure, crossings, grid, equivalence with the synthesized netlist, LVS,
+parasitics, corners, coverage (99% of lines, 98% of branches), the bench
+(15 of 15 runs) and macros passed. Slack and electrical (slew) failed with the
+figures above and in `signoff/pending`. The project's own checks on the same
+netlist and GDS: no shapes on M8, M9, V7 or V8, the Vt mix and the scan shift
+through all eight chains passed; the four-state simulation failed on four
+scan outputs (`signoff/pending`). The proof against the RTL fails on this
+layout, whose synthesis merged equal flops; synthesis now keeps every
+register. The run records in `runs/` give the flow figures and the reports
+behind them. The block is about 1.8 times the planned size, mostly in the
+read tracker and the check-byte cache's control, the hold buffers and the
+clock tree. The IR figure rests on estimated power at placement, before the
+clock tree, on the RTL of run place-2.
 
 ## Layout of the repository
 
