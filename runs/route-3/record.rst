@@ -192,3 +192,59 @@ mean than after the tree:
      - -36.9 (FF)
      - 0 violations
      - 1 h 57 min
+
+Sign-off
+--------
+
+``signoff run signoff/iecc.toml -j 6 --record`` was started on the routed
+layout right after the final stage, with the configuration of commit
+7c6f19f. The project's own checks ran on the same netlist and GDS. Results
+that had come in when this record was written::
+
+  PASS  placement    4 of 4      PASS  structure    7 of 7
+  PASS  size         2 of 2      PASS  crossings    9 of 9
+  PASS  design      14 of 14     PASS  grid         7 of 7
+  PASS  equiv        6 of 6      PASS  lvs          7 of 7
+  PASS  parasitics   3 of 3      PASS  corners     11 of 11
+  PASS  coverage     3 of 3      PASS  bench       15 of 15
+  PASS  macros      15 of 15
+  FAIL  electrical   7 of 13     slew up to 0.3757 ns against 0.32 ns
+  OPEN  slack       32 of 42     setup -60.2 ps (func, SS), hold -36.9 ps (FF)
+
+  fail setup/func/SS: -0.060158 ns, sch_rdata_ready to read_tracker.g_fifo[0].fifo_gate.gate_part_3/ENA; 137 of 45163 endpoints miss
+  fail hold/func/FF: -0.036881 ns, check_cache.g_fill_beat[0].beat_q[125]$_DFF_P_/QN to write_buffer.out_valid$_SDFFE_PN0P_/SI; 46 of 45093 endpoints miss
+  fail output_setup/shift/SS: -2.0201 ns, rst_n to phy_rdata_ready; 6 of 626 endpoints miss
+
+Own checks: no shape on M8, M9, V7 or V8 in the GDS; SLVT 4,799 of 88,218
+cells (5.4%); every chain shifted 65 bits through in a simulation of the
+routed netlist. The four-state simulation failed: ``scan_out[0]``, ``[2]``,
+``[3]`` and ``[4]`` are unknown after either reset, because their chains end
+on payload flops without reset. Each own check's fault copies failed as they
+must.
+
+Causes and next steps
+---------------------
+
+- The setup misses are clock-gate enables fed from ports and from the check
+  cache, as after the tree; the routed hold misses are a few scan inputs. Both
+  are for the timing ECO on the routed database.
+- The slew misses are on the ``scan_en`` tree and on gate enables, whose
+  wires grew in detailed routing. The ECO repairs them with the extracted
+  parasitics.
+- In ``shift`` the path from ``rst_n`` through the output gating to the ready
+  outputs has only the 0.909 ns reset bound against a 2.5 ns output budget.
+  The tester holds both resets released while shifting, so the ``shift``
+  constraints are to hold them by case analysis.
+- The port registers stand up to 81.7 ps from their mean on the extracted
+  clock, against 31.5 ps on the placement estimate. The tree is to be
+  balanced on the port registers with the clock wires as routed.
+- Detailed routing took two hours. Global-route layer adjustments for M2 and
+  M3 are to be tried against its time.
+
+Not checked
+-----------
+
+The hand-off views were not written in this run. The sign-off checks still
+running when this record was written (gate-level bench, proof against the
+RTL, mutants, DRC, routing, power, IR drop, clocks, the SDC checks, faults
+and the record) have no figures here. No timing ECO was run.
