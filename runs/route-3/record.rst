@@ -207,13 +207,21 @@ that had come in when this record was written::
   PASS  equiv        6 of 6      PASS  lvs          7 of 7
   PASS  parasitics   3 of 3      PASS  corners     11 of 11
   PASS  coverage     3 of 3      PASS  bench       15 of 15
-  PASS  macros      15 of 15
+  PASS  macros      15 of 15     PASS  power        4 of 4
+  PASS  routing      6 of 6      PASS  ir           2 of 2
   FAIL  electrical   7 of 13     slew up to 0.3757 ns against 0.32 ns
   OPEN  slack       32 of 42     setup -60.2 ps (func, SS), hold -36.9 ps (FF)
 
   fail setup/func/SS: -0.060158 ns, sch_rdata_ready to read_tracker.g_fifo[0].fifo_gate.gate_part_3/ENA; 137 of 45163 endpoints miss
   fail hold/func/FF: -0.036881 ns, check_cache.g_fill_beat[0].beat_q[125]$_DFF_P_/QN to write_buffer.out_valid$_SDFFE_PN0P_/SI; 46 of 45093 endpoints miss
   fail output_setup/shift/SS: -2.0201 ns, rst_n to phy_rdata_ready; 6 of 626 endpoints miss
+
+The IR check fed each rail at the 444 points of the die-edge supply pins,
+with 68.6 mW at TT from the bench workload (SRAM power as the specification
+states, so an estimate)::
+
+  VDD  Worstcase IR drop: 6.79e-03 V   Percentage drop  : 0.97 %
+  VSS  Worstcase IR drop: 1.09e-02 V   Percentage drop  : 1.55 %
 
 Own checks: no shape on M8, M9, V7 or V8 in the GDS; SLVT 4,799 of 88,218
 cells (5.4%); every chain shifted 65 bits through in a simulation of the
@@ -246,5 +254,5 @@ Not checked
 
 The hand-off views were not written in this run. The sign-off checks still
 running when this record was written (gate-level bench, proof against the
-RTL, mutants, DRC, routing, power, IR drop, clocks, the SDC checks, faults
-and the record) have no figures here. No timing ECO was run.
+RTL, mutants, DRC, clocks, the SDC checks, goals, faults and the record) have
+no figures here, and ``runs/signoff.csv`` was not written. No timing ECO was run.

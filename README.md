@@ -29,7 +29,7 @@ every open item.
 | outline | 2:1, 52% starting utilization | 134.7 x 267.3 um, set at 52% from the synthesis of the 32-line RTL; runs up to place-8 used 139.1 x 276.2 um from the first synthesis | flow configuration, run place-8 |
 | wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-8 |
 | layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-3 |
-| static IR drop | at most 3% (21 mV) per rail | 17.6 mV VDD, 17.7 mV VSS, estimate with the supply fed at the die edges | run ir-2 |
+| static IR drop | at most 3% (21 mV) per rail | 6.8 mV VDD (0.97%), 10.9 mV VSS (1.55%) at TT, 68.6 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-3 |
 | scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-3 |
 | size | about 50,000 placed cells | 88,218 cells after the tree (5,067 hold buffers, 1,121 clock gates, 5,179 clock buffers) besides 4,851 taps, `CHECK_LINES` 32 | run route-3 |
 
@@ -42,7 +42,7 @@ and FF) was run on the routed layout of run route-3. Of the checks that had
 ended when these figures were taken, lock, placement, size, design,
 structure, crossings, grid, equivalence with the synthesized netlist, LVS,
 parasitics, corners, coverage (99% of lines, 98% of branches), the bench
-(15 of 15 runs) and macros passed. Slack and electrical (slew) failed with the
+(15 of 15 runs), macros, power, routing and IR drop passed. Slack and electrical (slew) failed with the
 figures above and in `signoff/pending`. The project's own checks on the same
 netlist and GDS: no shapes on M8, M9, V7 or V8, the Vt mix and the scan shift
 through all eight chains passed; the four-state simulation failed on four
@@ -51,8 +51,7 @@ layout, whose synthesis merged equal flops; synthesis now keeps every
 register. The run records in `runs/` give the flow figures and the reports
 behind them. The block is about 1.8 times the planned size, mostly in the
 read tracker and the check-byte cache's control, the hold buffers and the
-clock tree. The IR figure rests on estimated power at placement, before the
-clock tree, on the RTL of run place-2.
+clock tree.
 
 ## Layout of the repository
 
