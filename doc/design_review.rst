@@ -253,6 +253,8 @@ testbench run (``+test=NAME``) unless the column says otherwise.
        the strap rows. M6 and M7 keep 0.544 um pairs every 1.792 um, and M5
        straps every 2.016 um add vias into the rails and the macros. The
        estimated drop is 17.6 mV on ``VDD`` and 17.7 mV on ``VSS`` (run
-       ir-2), within the limit by estimate. Sign-off has not yet been run on
-       a routed database.
-     - signoff's ir check with the edge pins as sources, run ir-2
+       ir-2), within the limit by estimate. On the routed layout, sign-off
+       read 6.8 mV on ``VDD`` and 10.9 mV on ``VSS`` at TT with the bench
+       workload's 68.6 mW (run route-3).
+     - signoff's ir check with the edge pins as sources, runs ir-2 and
+       route-3
