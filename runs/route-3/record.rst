@@ -209,12 +209,17 @@ that had come in when this record was written::
   PASS  coverage     3 of 3      PASS  bench       15 of 15
   PASS  macros      15 of 15     PASS  power        4 of 4
   PASS  routing      6 of 6      PASS  ir           2 of 2
+  PASS  gatesim     22 of 22     PASS  sdc         23 of 23
+  PASS  constrained 19 of 19
+  OPEN  clocks      11 of 16     port skew 71.3 ps (SS), clock slew 113.2 ps (TT)
   FAIL  electrical   7 of 13     slew up to 0.3757 ns against 0.32 ns
   OPEN  slack       32 of 42     setup -60.2 ps (func, SS), hold -36.9 ps (FF)
 
   fail setup/func/SS: -0.060158 ns, sch_rdata_ready to read_tracker.g_fifo[0].fifo_gate.gate_part_3/ENA; 137 of 45163 endpoints miss
   fail hold/func/FF: -0.036881 ns, check_cache.g_fill_beat[0].beat_q[125]$_DFF_P_/QN to write_buffer.out_valid$_SDFFE_PN0P_/SI; 46 of 45093 endpoints miss
   fail output_setup/shift/SS: -2.0201 ns, rst_n to phy_rdata_ready; 6 of 626 endpoints miss
+  fail port_skew/func/SS/clk: 0.071289 ns (at most 0.04545), read_tracker.in_ready$_DFF_P_/CLK at 0.4407, mean 0.3694; 9 of 1205 port registers over
+  fail slew/func/TT: 113.22 ps (at most 60), request_pipeline.cache_lookup_addr[12]$_DFF_P_/CLK; 13 of 21583 pins over
 
 The IR check fed each rail at the 444 points of the die-edge supply pins,
 with 68.6 mW at TT from the bench workload (SRAM power as the specification
@@ -253,6 +258,5 @@ Not checked
 -----------
 
 The hand-off views were not written in this run. The sign-off checks still
-running when this record was written (gate-level bench, proof against the
-RTL, mutants, DRC, clocks, the SDC checks, goals, faults and the record) have
-no figures here, and ``runs/signoff.csv`` was not written. No timing ECO was run.
+running when this record was written (proof against the RTL, mutants, DRC,
+exceptions, goals, faults and the record) have no figures here, and ``runs/signoff.csv`` was not written. No timing ECO was run.

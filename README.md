@@ -21,7 +21,7 @@ every open item.
 | core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -60.2 ps in `func`, 137 of 45,163 endpoints (sign-off of the routed layout) | run route-3 |
 | register-port clock | 5.0 ns, asynchronous | met, worst `reg_clk` path +2.777 ns at SS | run route-3 |
 | hold at SS and FF | slack >= 0 | -11.9 ps at SS, -36.9 ps at FF (4 and 46 endpoints) | run route-3 |
-| port registers | within 30 ps of their mean clock arrival | 54.5 ps (scheduler side), 81.7 ps (PHY side) at SS, extracted, own clock report | run route-3 |
+| port registers | within 30 ps of their mean clock arrival | 71.3 ps at SS, 9 of 1,205 port registers over sign-off's 45.5 ps | run route-3 |
 | read throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | write throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
 | request to remapped command | at most 5 cycles | 5 cycles | bench run latency |
@@ -42,8 +42,9 @@ and FF) was run on the routed layout of run route-3. Of the checks that had
 ended when these figures were taken, lock, placement, size, design,
 structure, crossings, grid, equivalence with the synthesized netlist, LVS,
 parasitics, corners, coverage (99% of lines, 98% of branches), the bench
-(15 of 15 runs), macros, power, routing and IR drop passed. Slack and electrical (slew) failed with the
-figures above and in `signoff/pending`. The project's own checks on the same
+(15 of 15 runs), macros, power, routing, IR drop, gate-level bench, sdc and
+constrained passed. Slack, clocks (port-register skew and clock slew) and
+electrical (slew) failed with the figures above and in `signoff/pending`. The project's own checks on the same
 netlist and GDS: no shapes on M8, M9, V7 or V8, the Vt mix and the scan shift
 through all eight chains passed; the four-state simulation failed on four
 scan outputs (`signoff/pending`). The proof against the RTL fails on this
