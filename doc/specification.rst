@@ -739,7 +739,11 @@ hold at FF after the tree (run route-2).
 No chain crosses between clocks, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the test enable of all clock gates, and gated flops
 shift as well. ASAP7's scan flop has only an inverted output, so each stage
-inverts the shifted data. In the ``shift`` mode both clocks run at 100 MHz.
+inverts the shifted data. In the ``shift`` mode both clocks run at 100 MHz,
+and the tester holds ``rst_n`` and ``reg_rst_n`` released, so both are held
+high by case analysis. Each chain ends on a flop with a synchronous reset
+that acts whatever its enable, so every ``scan_out`` is known after a reset
+in functional mode.
 The floorplan check in CI traces every chain from its input to its output
 port, and a shift simulation of the routed netlist pushes a pattern through
 each.

@@ -107,6 +107,7 @@ export IECC_HOLD_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(IECC_FLOW)/route_clock_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(IECC_FLOW)/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(IECC_FLOW)/route_threads.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # finishing

@@ -69,6 +69,14 @@ namespace eval iecc_scan {
   proc first_stage {inst} {
     return [string match {*sync.first_stage*} [$inst getName]]
   }
+
+  # Yosys names each flop after the cell it was inferred as. $_SDFF_ and
+  # $_SDFFE_ flops take their reset value whatever the enable, while a
+  # $_SDFFCE_ flop resets only when enabled.
+  proc reset_flop {inst} {
+    set name [$inst getName]
+    return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
+  }
 }
 
 # scan flops by clock
@@ -101,12 +109,18 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [iecc_scan::chain_order [dict get $domains reg_clk]]
 
 # A chain must not end on a synchronizer's first stage, whose output would
-# then also drive a port: the last flop that is none moves to the end.
+# then also drive a port, and must end on a flop that either reset clears,
+# so that scan_out is known after reset in functional mode. The last flop in
+# chain order that meets both moves to the end.
 set ordered {}
 foreach flops $chains {
   set end [expr {[llength $flops] - 1}]
-  while {$end > 0 && [iecc_scan::first_stage [lindex $flops $end 2]]} {
+  while {$end >= 0 && ([iecc_scan::first_stage [lindex $flops $end 2]] \
+      || ![iecc_scan::reset_flop [lindex $flops $end 2]])} {
     incr end -1
+  }
+  if {$end < 0} {
+    error "scan chains: chain [llength $ordered] has no flop with a synchronous reset to end on"
   }
   set flops [concat [lrange $flops 0 [expr {$end - 1}]] [lrange $flops [expr {$end + 1}] end] [list [lindex $flops $end]]]
   lappend ordered $flops

@@ -64,12 +64,12 @@ foreach clock [all_clocks] {
 }
 
 # port registers by interface, the budgets' reference: the flops that a port
-# reaches through a few cells of logic
+# reaches through up to 16 cells, so also behind strings of hold buffers
 proc port_registers {bterm} {
   set found {}
   set frontier [list [$bterm getNet]]
   set input [expr {[$bterm getIoType] eq "INPUT"}]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
