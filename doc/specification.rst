@@ -632,6 +632,15 @@ macro. The macro's 50 ps hold time on its data inputs is then met without
 buffers, and the read paths out of the macro start earlier. The paths into
 the macro lose as much time.
 
+Routing moves the arrivals again. On the routed layout of run route-4, a few
+ungated port registers at the end of the register tree's longest branch came
+up to 47.5 ps after the mean. The timing ECO therefore moves every ungated
+port register that lies more than 25 ps from the mean, on the extracted
+parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
+of the mean, at most three registers a leaf. A gated port register stays
+under its clock gate. The same step moves a leaf buffer to the middle of its
+registers where the wire alone makes the clock slew miss its limit.
+
 Power grid
 ----------
 
@@ -813,6 +822,22 @@ the east-edge macros. This is an estimate, because the macro figures rest on a
 typical-only view. The path is checked in placed timing at SS. Paths into the
 macros must meet the 55 ps hold figure, and the hold buffers that this needs
 are counted in section Size.
+
+Timing ECO
+----------
+
+The last setup, hold and slew misses are fixed on the routed database by a
+scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
+the flow's constraints, extracts the routed parasitics, moves port registers
+and leaf buffers as stated in Clocking, and repairs slew and capacitance with
+a margin of 20%, setup with at most 100 moves on the worst endpoint, and hold
+with a margin of 10 ps. Only new, resized and moved cells are legalized, and
+every other cell stays where it is. The nets of those cells and every net
+that gained or lost a pin are routed again, and the router is given guides
+for those nets alone, since guides on routed nets make it lay wires over the
+existing ones. The flow's last stage then writes the final database,
+netlist, parasitics and GDS of the variant, which sign-off and the hand-off
+views read.
 
 Verification
 ------------

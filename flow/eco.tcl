@@ -1,0 +1,355 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(IECC_CTS_SDC)
+set_propagated_clock [all_clocks]
+
+# Both corners read one extraction, each with its own read_spef, as the
+# final report does. A single read for both left fast-corner hold a few ps
+# off.
+proc read_extracted_parasitics {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  log_cmd read_spef -corner slow $spef
+  log_cmd read_spef -corner fast $spef
+}
+
+proc pin_slew {pin scene} {
+  sta::redirect_string_begin
+  report_slews -scenes $scene $pin
+  regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} [sta::redirect_string_end] -> rise fall
+  return [expr {max($rise, $fall)}]
+}
+
+# Sign-off holds register clock pins to 60 ps at the typical corner. The
+# slow corner, which bounds it, is checked here. SRAM clock pins are left
+# out, as in sign-off: their clocks hang on chosen nets ahead of the
+# registers.
+set clock_slew_limit 60
+
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[pin_slew $pin slow] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_figures {title spef} {
+  read_extracted_parasitics $spef
+  puts "\n$title"
+  foreach scene {slow fast} {
+    puts [format "%s corner: setup wns %s tns %s, hold wns %s tns %s" $scene \
+      [sta::format_time [sta::worst_slack_scene $scene max] 2] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 2] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 2] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 2]]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "max slew violations [sta::max_slew_violation_count],\
+    max capacitance violations [sta::max_capacitance_violation_count]"
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
+  foreach pin [slow_clock_pins $::clock_slew_limit] {
+    puts [format "clock pin %s slew %.1f ps slow, %.1f ps fast" [get_full_name $pin] \
+      [pin_slew $pin slow] [pin_slew $pin fast]]
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+report_figures "routed database, before the ECO" $::env(OBJECTS_DIR)/6_0_eco_routed.spef
+
+remove_fillers
+global_route -start_incremental
+
+# cells as they stand, to find what the ECO adds, changes or moves
+proc signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+}
+
+# port registers back to the mean
+# Routing left a few ungated port registers up to 82 ps after the mean
+# arrival of the port registers (run route-3), because their leaves sit at
+# the bottom of the register tree's longest branch. Each ungated port
+# register more than 25 ps from the mean moves to the ungated leaf within
+# 40 um whose arrival comes closest to the mean, if that is within 20 ps.
+# Gated port registers stay under their clock gate.
+source $::env(IECC_FLOW_DIR)/port_registers.tcl
+
+proc iecc_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc iecc_output_arrival {inst} {
+  return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(sch|phy)_} [$bterm getName]]} {
+    foreach name [port_registers $bterm] {
+      dict set port_registers $name [$block findInst $name]
+    }
+  }
+}
+set total 0.0
+dict for {name inst} $port_registers {
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  dict set port_arrivals $name $arrival
+  set total [expr {$total + $arrival}]
+}
+set port_mean [expr {$total / [dict size $port_registers]}]
+
+# ungated leaves: nets below clk through buffers alone
+set ungated [list [[$block findBTerm clk] getNet]]
+for {set index 0} {$index < [llength $ungated]} {incr index} {
+  foreach iterm [[lindex $ungated $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend ungated [$pin getNet]
+        }
+      }
+    }
+  }
+}
+set leaves {}
+foreach net [lrange $ungated 1 end] {
+  set driver [iecc_driver $net]
+  dict set leaves [$net getName] [list $net $driver [iecc_output_arrival $driver] 0]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {40.0 * $dbu}]
+dict for {name inst} $port_registers {
+  set arrival [dict get $port_arrivals $name]
+  set iterm [$inst findITerm CLK]
+  set current [$iterm getNet]
+  if {abs($arrival - $port_mean) <= 25.0 || ![dict exists $leaves [$current getName]]} {
+    continue
+  }
+  set wire_delay [expr {$arrival - [lindex [dict get $leaves [$current getName]] 2]}]
+  set box [$inst getBBox]
+  set best ""
+  dict for {leaf item} $leaves {
+    lassign $item net driver driver_arrival added
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+    if {$distance > $reach || $added >= 3} {
+      continue
+    }
+    set cost [expr {abs($driver_arrival + $wire_delay - $port_mean) + 0.2 * $distance / $dbu}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $leaf $driver_arrival]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best cost leaf driver_arrival
+  if {abs($driver_arrival + $wire_delay - $port_mean) > 20.0} {
+    continue
+  }
+  set net [lindex [dict get $leaves $leaf] 0]
+  $iterm disconnect
+  $iterm connect $net
+  dict set leaves $leaf [lreplace [dict get $leaves $leaf] 3 3 [expr {[lindex [dict get $leaves $leaf] 3] + 1}]]
+  utl::info FLW 922 [format "%s moved from %s to %s, %.1f ps to about %.1f ps (port mean %.1f ps)" \
+    $name [$current getName] $leaf $arrival [expr {$driver_arrival + $wire_delay}] $port_mean]
+}
+
+# clock slew
+# The misses after routing sat on leaf nets whose buffer switches in
+# under 30 ps but stands 40 to 60 um from its registers, so the slew comes
+# from the wire. Such a buffer moves to the middle of its registers, and
+# the longer wire to it carries one load only.
+set moved {}
+foreach pin [slow_clock_pins $clock_slew_limit] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[dict exists $moved [$net getName]]} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set output [sta::find_pin [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]
+  if {![string match BUF* [$master getName]] || [pin_slew $output slow] > $clock_slew_limit} {
+    utl::warn FLW 941 "clock slew at [get_full_name $pin] comes from its driver [$driver getName], which is left as it is"
+    continue
+  }
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+  }
+  $driver setLocation [expr {$x / $sinks - [$master getWidth] / 2}] [expr {$y / $sinks - [$master getHeight] / 2}]
+  dict set moved [$net getName] $driver
+  utl::info FLW 942 "[$driver getName] moved to the middle of its $sinks loads on [$net getName]"
+}
+
+# slew and capacitance, then setup and hold
+log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
+if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
+  utl::warn FLW 943 "hold repair stopped: $message"
+}
+
+# Only new, resized and moved cells may move: every other cell is locked
+# through the legalization and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell is routed again, and on other
+# cells only the nets that gained or lost a pin.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [signature $inst]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} {
+      continue
+    }
+    if {[lrange $was 0 2] eq [lrange $now 0 2]} {
+      dict for {pin net} [lindex $was 3] {
+        if {![dict exists [lindex $now 3] $pin] || [dict get [lindex $now 3] $pin] ne $net} {
+          dict set nets $net 1
+        }
+      }
+      dict for {pin net} [lindex $now 3] {
+        if {![dict exists [lindex $was 3] $pin] || [dict get [lindex $was 3] $pin] ne $net} {
+          dict set nets $net 1
+        }
+      }
+      continue
+    }
+  }
+  incr changed
+  dict for {pin net} [lindex $now 3] {
+    dict set nets $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 944 "$changed cells new, resized or moved, wires of $destroyed nets removed"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router lays track-assigned wires along every guide, also of nets that
+# keep their wires, and those collide with the wires (2.8 million violations
+# in the first pass on run route-3). Only nets without wires keep guides.
+set guides $::env(OBJECTS_DIR)/6_0_eco.guide
+write_guides $guides
+
+proc guide_unrouted_nets {block guides} {
+  read_guides $guides
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+
+# An ECO's detailed routing can stop on a pin without access point
+# (DRT-1231) of a net that it did not touch. The wires of those nets are
+# removed and routing starts again; a second stop removes every signal
+# wire.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+guide_unrouted_nets $block $guides
+if {[catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set net [[$block findBTerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    } else {
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 945 "detailed routing stopped on [expr {[llength $pins] / 2}] pins without access, routing their nets again"
+  guide_unrouted_nets $block $guides
+  if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    utl::warn FLW 946 "detailed routing stopped again ($message), routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    guide_unrouted_nets $block $guides
+    log_cmd detailed_route {*}$route_args
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# every net guided again, as in a routed database of the flow
+read_guides $guides
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+report_figures "after the ECO" $::env(OBJECTS_DIR)/6_0_eco_repaired.spef
