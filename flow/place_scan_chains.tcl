@@ -70,12 +70,15 @@ namespace eval iecc_scan {
     return [string match {*sync.first_stage*} [$inst getName]]
   }
 
-  # Yosys names each flop after the cell it was inferred as. $_SDFF_ and
-  # $_SDFFE_ flops take their reset value whatever the enable, while a
-  # $_SDFFCE_ flop resets only when enabled.
+  # Yosys names each flop after the cell it was inferred as. $_SDFF_PN and
+  # $_SDFFE_PN flops are cleared by an active-low signal whatever the
+  # enable, as the synchronized resets do. A $_SDFFCE_ flop clears only when
+  # enabled, and an active-high clear is functional logic: in run route-4,
+  # chain 2 ended on check_cache.job_line[2][4]$_SDFFE_PP0P_, which the
+  # reset leaves unknown.
   proc reset_flop {inst} {
     set name [$inst getName]
-    return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
+    return [expr {[string match {*$_SDFF_PN*} $name] || [string match {*$_SDFFE_PN*} $name]}]
   }
 }
 
