@@ -121,3 +121,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router)
      - 14,886 (after the tree)
      - `route-3 <route-3/record.rst>`__
+   * - route-4
+     - GDS
+     - -59.5
+     - -1.6
+     - -16.6
+     - 0
+     - 0 (router), DRC check of sign-off passed
+     - 14,890
+     - `route-4 <route-4/record.rst>`__

@@ -10,7 +10,7 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-3/layout.png" width="175" alt="routed layout of run route-3">
+<img src="runs/route-4/layout.png" width="175" alt="routed layout of run route-4">
 
 The block is **not signed off**. The table below gives the specification's
 targets against the latest measured figures, and `signoff/pending` lists
@@ -18,41 +18,47 @@ every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -60.2 ps in `func`, 137 of 45,163 endpoints (sign-off of the routed layout) | run route-3 |
-| register-port clock | 5.0 ns, asynchronous | met, worst `reg_clk` path +2.777 ns at SS | run route-3 |
-| hold at SS and FF | slack >= 0 | -11.9 ps at SS, -36.9 ps at FF (4 and 46 endpoints) | run route-3 |
-| port registers | within 30 ps of their mean clock arrival | 71.3 ps at SS, 9 of 1,205 port registers over sign-off's 45.5 ps | run route-3 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | bench run latency |
-| SLVT share | at most 32% of cells | 5.4% (4,799 of 88,218 cells) | run route-3 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -50.9 ps in `func`, 84 of 45,358 endpoints (sign-off of the routed layout, before the timing ECO) | run route-4 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-4 |
+| hold at SS and FF | slack >= 0 | +4.4 ps at SS, -16.6 ps at FF on 64 endpoints (-7.6 ps at TT) | run route-4 |
+| port registers | within 30 ps of their mean clock arrival | 39.1 ps at SS (1,233 port registers; sign-off's bar of 45.5 ps is met) | run route-4 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-4, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-4, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-4, bench run latency |
+| SLVT share | at most 32% of cells | 6.0% (5,261 of 87,706 cells) | run route-4 |
 | outline | 2:1, 52% starting utilization | 134.7 x 267.3 um, set at 52% from the synthesis of the 32-line RTL; runs up to place-8 used 139.1 x 276.2 um from the first synthesis | flow configuration, run place-8 |
 | wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-8 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-3 |
-| static IR drop | at most 3% (21 mV) per rail | 6.8 mV VDD (0.97%), 10.9 mV VSS (1.55%) at TT, 68.6 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-3 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-3 |
-| size | about 50,000 placed cells | 88,218 cells after the tree (5,067 hold buffers, 1,121 clock gates, 5,179 clock buffers) besides 4,851 taps, `CHECK_LINES` 32 | run route-3 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-4 |
+| static IR drop | at most 3% (21 mV) per rail | 7.2 mV VDD (1.03%), 7.1 mV VSS (1.01%) at TT, 68.5 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-4 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-4 |
+| size | about 50,000 placed cells | 71,951 cells besides buffers and ties in sign-off's count; 77,981 after synthesis, `CHECK_LINES` 32 | run route-4 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-The whole sign-off (`signoff run signoff/iecc.toml`, both modes at SS, TT
-and FF) was run on the routed layout of run route-3. Of the checks that had
-ended when these figures were taken, lock, placement, size, design,
-structure, crossings, grid, equivalence with the synthesized netlist, LVS,
-parasitics, corners, coverage (99% of lines, 98% of branches), the bench
-(15 of 15 runs), macros, power, routing, IR drop, gate-level bench, sdc and
-constrained passed. Slack, clocks (port-register skew and clock slew) and
-electrical (slew) failed with the figures above and in `signoff/pending`. The project's own checks on the same
-netlist and GDS: no shapes on M8, M9, V7 or V8, the Vt mix and the scan shift
-through all eight chains passed; the four-state simulation failed on four
-scan outputs (`signoff/pending`). The proof against the RTL fails on this
-layout, whose synthesis merged equal flops; synthesis now keeps every
-register. The run records in `runs/` give the flow figures and the reports
-behind them. The block is about 1.8 times the planned size, mostly in the
-read tracker and the check-byte cache's control, the hold buffers and the
-clock tree.
+The whole sign-off (`signoff run signoff/iecc.toml --record`, both modes at
+SS, TT and FF) ran to its end on the routed layout of run route-4, before
+the timing ECO, and gave SIGNOFF FAIL. Lock, placement, size, structure,
+design, crossings, equivalence with the synthesized netlist, grid, the
+bench (15 of 15 runs), LVS, parasitics, corners, coverage (99.3% of lines,
+98.3% of branches), macros, power, gate-level bench, IR drop, exceptions,
+constrained, sdc, routing, DRC, mutants, goals and faults passed, 25 in
+all. Slack and clocks (clock slew on 8 pins) are open with the figures above
+and in `signoff/pending`. Electrical and the proof against the RTL passed
+every item and failed only because their pending rows had become stale, so
+the rows are removed. The proof against the RTL rests on random simulation
+for 105 of 66,372 compare points (syndrome bits of the decoders). DRC ran on
+76 of the die's 378 windows, which the command draws. Three mutants survive
+the bench (`tb/pending`). `runs/signoff.csv` holds that run's figures, as
+`signoff run --record` wrote them.
+
+The project's own checks on the same netlist and GDS: no shapes on M8, M9,
+V7 or V8, the Vt mix and the scan shift through all eight chains passed; the
+four-state simulation failed on `scan_out[2]` (`signoff/pending`). The run
+records in `runs/` give the flow figures and the reports behind them. The
+block is about 1.8 times the planned size, mostly in the read tracker and
+the check-byte cache's control, the hold buffers and the clock tree.
 
 ## Layout of the repository
 
@@ -90,7 +96,8 @@ The whole sign-off, outside CI:
 
     make signoff
 
-rebuilds the level from a clean checkout to GDS and the hand-off views, runs
+rebuilds the level from a clean checkout to GDS, applies the timing ECO to
+the routed database, builds the hand-off views from its result, runs
 `signoff run signoff/iecc.toml` with `--record` (figures into
 `runs/signoff.csv`), and then the project's own checks for what `signoff`
 does not measure, each with its fault copies: no shapes on M8, M9, V7 or V8
@@ -107,7 +114,9 @@ Other targets:
 | `make platform` | derives the M1 to M7 platform under `build/` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow up to a stage |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff-checks` | the project's own sign-off checks on the routed results |
+| `make eco` | the timing ECO on the routed database, as the flow variant `eco` |
+| `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the ECO's result, in `build/handoff` |
+| `make signoff-checks` | the project's own sign-off checks on the ECO's result |
 
 `build/` holds every generated file. Each flow stage is redone when the
 content of its inputs changes.
