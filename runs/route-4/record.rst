@@ -165,7 +165,7 @@ paths into read-tracker slot registers at FF. Electrical and rtl passed
 every item of their own and failed only on their stale pending rows, which
 are removed. DRC passed on the 76 of 378 windows that the command drew, with
 181,855 markers in the 17 rules that stock blocks break too. Three mutants
-survive (``tb/pending``).
+survive (``signoff/pending``).
 
 Own checks on the same netlist and GDS (``make -k signoff-checks`` on the
 variant ``base``): no shapes on M8, M9, V7 or V8; SLVT 5,261 of 87,706 cells

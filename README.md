@@ -50,7 +50,7 @@ every item and failed only because their pending rows had become stale, so
 the rows are removed. The proof against the RTL rests on random simulation
 for 105 of 66,372 compare points (syndrome bits of the decoders). DRC ran on
 76 of the die's 378 windows, which the command draws. Three mutants survive
-the bench (`tb/pending`). `runs/signoff.csv` holds that run's figures, as
+the bench (`signoff/pending`). `runs/signoff.csv` holds that run's figures, as
 `signoff run --record` wrote them.
 
 The project's own checks on the same netlist and GDS: no shapes on M8, M9,
