@@ -634,11 +634,11 @@ the macro lose as much time.
 
 Routing moves the arrivals again. On the routed layout of run route-4, a few
 ungated port registers at the end of the register tree's longest branch came
-up to 47.5 ps after the mean. The timing ECO therefore moves every ungated
+up to 47.5 ps after the mean. The timing ECO is written to move every ungated
 port register that lies more than 25 ps from the mean, on the extracted
 parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
 of the mean, at most three registers a leaf. A gated port register stays
-under its clock gate. The same step moves a leaf buffer to the middle of its
+under its clock gate. The same step is to move a leaf buffer to the middle of its
 registers where the wire alone makes the clock slew miss its limit.
 
 Power grid
@@ -836,8 +836,13 @@ every other cell stays where it is. The nets of those cells and every net
 that gained or lost a pin are routed again, and the router is given guides
 for those nets alone, since guides on routed nets make it lay wires over the
 existing ones. The flow's last stage then writes the final database,
-netlist, parasitics and GDS of the variant, which sign-off and the hand-off
-views read.
+netlist, parasitics and GDS of the variant.
+
+The stage does not yet give a routed result. On run route-4 its repair
+brought setup at SS to -11.2 ps and hold to +10 ps on the extracted
+parasitics, but detailed routing stopped on a pin without access (DRT-1231),
+and the second attempt ended its first pass with 4,534,174 violations. Sign-off
+and the hand-off views therefore read the flow's routed database.
 
 Verification
 ------------

@@ -98,14 +98,13 @@ gds: final
 # constraints of both modes. Each Liberty view is written in a session with
 # its own corner alone, fast first, because with both loaded the fast view
 # takes the slow clock-to-output and hides hold at the top.
-# The views are those of the timing ECO's result.
 HANDOFF := $(BUILD)/handoff
 
-handoff: eco
+handoff: final
 	mkdir -p $(HANDOFF)
-	$(foreach view,fast:timing slow:timing slow:func slow:shift,$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/flow_views.tcl \
+	$(foreach view,fast:timing slow:timing slow:func slow:shift,$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_views.tcl \
 	  CORNERS=$(word 1,$(subst :, ,$(view))) IECC_VIEW=$(word 2,$(subst :, ,$(view))) IECC_HANDOFF=$(CURDIR)/$(HANDOFF) \
 	  RUN_LOG_NAME_STEM=6_views_$(subst :,_,$(view)) &&) true
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/iecc.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/iecc.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/iecc.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/iecc.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/iecc.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/iecc.spef

@@ -1,6 +1,6 @@
-CHECK_GDS ?= $(ECO_RESULTS)/6_final.gds
-CHECK_ODB ?= $(ECO_RESULTS)/6_final.odb
-CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
+CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # run a check, keep its output in build/NAME.log and pass on its exit status

@@ -96,8 +96,7 @@ The whole sign-off, outside CI:
 
     make signoff
 
-rebuilds the level from a clean checkout to GDS, applies the timing ECO to
-the routed database, builds the hand-off views from its result, runs
+rebuilds the level from a clean checkout to GDS and the hand-off views, runs
 `signoff run signoff/iecc.toml` with `--record` (figures into
 `runs/signoff.csv`), and then the project's own checks for what `signoff`
 does not measure, each with its fault copies: no shapes on M8, M9, V7 or V8
@@ -114,9 +113,9 @@ Other targets:
 | `make platform` | derives the M1 to M7 platform under `build/` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow up to a stage |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make eco` | the timing ECO on the routed database, as the flow variant `eco` |
-| `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the ECO's result, in `build/handoff` |
-| `make signoff-checks` | the project's own sign-off checks on the ECO's result |
+| `make eco` | the timing ECO on the routed database, as the flow variant `eco`; its detailed routing does not yet converge (`signoff/pending`), so nothing else reads its result |
+| `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the routed database, in `build/handoff` |
+| `make signoff-checks` | the project's own sign-off checks on the routed results |
 
 `build/` holds every generated file. Each flow stage is redone when the
 content of its inputs changes.
