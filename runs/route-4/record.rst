@@ -174,3 +174,34 @@ reset (1,432 samples), because chain 2 ended on
 ``check_cache.job_line[2][4]``, a flop whose active-high synchronous clear
 Yosys had inferred from functional logic. Chains now end only on flops with
 an active-low clear, from the next placement on.
+
+Timing ECO
+----------
+
+The ECO stage (``make eco``, ``flow/eco.tcl`` of commit 7132f92 with the
+port-register step inline) was run on this routed database on 6 threads.
+Before the ECO, on its own extraction of the routed layout::
+
+  slow corner: setup wns -50.81 tns -551.89, hold wns -16.72 tns -28.56
+  fast corner: setup wns 146.02 tns 0.00, hold wns -16.61 tns -242.19
+  max slew violations 0, max capacitance violations 0
+
+It moved 11 ungated port registers from leaves of about 395 ps to leaves
+near the port mean of 355 ps, and 4 leaf buffers to the middle of their
+registers::
+
+  [INFO FLW-0922] read_tracker.in_ready$_DFF_P_ moved from clknet_leaf_14_clk_regs to clknet_leaf_2_clk_regs, 395.9 ps to about 358.3 ps (port mean 355.3 ps)
+  [INFO FLW-0942] clkbuf_1_1__f_write_buffer.g_beat\[4\].beat_gate.gate_part_3_clk moved to the middle of its 8 loads on clknet_1_1__leaf_write_buffer.g_beat\[4\].beat_gate.gate_part_3_clk
+
+Repair then left setup at -11.2 ps on 4 clock-gate enables and met hold with
+a 10 ps margin (666 hold buffers), and 824 cells were new, resized or moved,
+so the wires of 1,016 nets were removed. Detailed routing recomputed the pin
+access of the whole design (25 minutes) and stopped in its first pass::
+
+  [ERROR DRT-1231] Pin read_tracker.g_slot\[7\].addr_q\[7\]$_DFF_P_/SE does not have access point
+
+The script removed that net's wires and routed again, and the second first
+pass ended with 4,534,174 violations. The cause is not yet traced. The run
+was stopped after 1 hour 25 minutes. Sign-off, the own checks and the hand-off views read the flow's
+routed database until the ECO routes clean. What was not run: the ECO's
+final stage, and any sign-off of an ECO result.
