@@ -53,6 +53,11 @@ for 105 of 66,372 compare points (syndrome bits of the decoders). DRC ran on
 the bench (`signoff/pending`). `runs/signoff.csv` holds that run's figures, as
 `signoff run --record` wrote them.
 
+The timing ECO (`make eco`) does not yet route clean, and the hand-off views
+(`make handoff`) have not yet been built from a routed run; both stand in
+`signoff/pending`. The scan-chain end rule changed after run route-4, so the
+next `make` redoes the flow from placement.
+
 The project's own checks on the same netlist and GDS: no shapes on M8, M9,
 V7 or V8, the Vt mix and the scan shift through all eight chains passed; the
 four-state simulation failed on `scan_out[2]` (`signoff/pending`). The run
