@@ -103,7 +103,8 @@ export IECC_HOLD_MARGIN = 10
 
 # routing
 # The stock repair after global routing has no bound on its moves, so a hook
-# repairs slew and capacitance alone.
+# repairs slew and capacitance, then setup and hold with the bounds of the
+# repair after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(IECC_FLOW)/route_clock_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(IECC_FLOW)/route_repair.tcl

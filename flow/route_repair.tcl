@@ -1,7 +1,3 @@
-# Repair of slew and capacitance on global-route parasitics. Timing repair is
-# left out while the RTL misses the period: hold was repaired after the tree,
-# and here each hold buffer reroutes incrementally, about 25 a minute for
-# 7,126 endpoints.
 # Slew and capacitance are repaired with a margin of 20%, because on the
 # routed wires of run route-3 the scan_en tree and the clock-gate enables
 # came out up to 17% over the limit that they had met here.
@@ -11,6 +7,24 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Setup and hold are repaired again on global-route parasitics. After the
+# tree they were repaired on placement estimates, and run route-4 then
+# missed setup by 74.4 ps here and by 50.9 ps at sign-off, and hold at the
+# fast corner by 11.2 ps here and by 16.6 ps at sign-off. The misses were
+# about a hundred endpoints each, so the incremental rerouting that each
+# move brings stays short.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
+if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
+  utl::warn FLW 951 "hold repair after global routing stopped: $message"
+}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
 report_tns
