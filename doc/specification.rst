@@ -810,6 +810,12 @@ it exists in either, and the exception leaves out only what sign-off never
 times. Without it, the 21,000 loads of ``scan_en`` were timed against the core
 period and took the setup repair after the tree (run route-2).
 
+Setup and hold are repaired twice in the flow, after the tree on placement
+estimates and after global routing on its parasitics, each time with at most
+100 moves on the worst endpoint and a hold margin of 10 ps. With the first
+repair alone, run route-4 lost 38 ps of setup and 19 ps of hold between the
+tree and global routing.
+
 The tightest internal path is the remap in cycle 2. It runs from the
 indirection macros through the 4-way 17-bit compare, the valid and state
 qualification, the way select of the spare index, and the concatenation and
@@ -832,17 +838,23 @@ the flow's constraints, extracts the routed parasitics, moves port registers
 and leaf buffers as stated in Clocking, and repairs slew and capacitance with
 a margin of 20%, setup with at most 100 moves on the worst endpoint, and hold
 with a margin of 10 ps. Only new, resized and moved cells are legalized, and
-every other cell stays where it is. The nets of those cells and every net
-that gained or lost a pin are routed again, and the router is given guides
-for those nets alone, since guides on routed nets make it lay wires over the
-existing ones. The flow's last stage then writes the final database,
-netlist, parasitics and GDS of the variant.
+every other cell stays where it is. Global routing then gives guides to the
+nets of those cells and to every net that gained or lost a pin.
 
-The stage does not yet give a routed result. On run route-4 its repair
-brought setup at SS to -11.2 ps and hold to +10 ps on the extracted
-parasitics, but detailed routing stopped on a pin without access (DRT-1231),
-and the second attempt ended its first pass with 4,534,174 violations. Sign-off
-and the hand-off views therefore read the flow's routed database.
+Detailed routing runs in a session of its own and routes every signal net
+again from its guide, as the flow's own detailed routing does, so the ECO
+takes about as long as that stage. Kept wires failed the router in every
+form that was tried. With the guides of every net it laid new wires over
+the kept ones (run route-3). With guides on the changed nets alone it
+stopped on a pin without access point (DRT-1231) of a net that the ECO had
+not touched, and with that net rerouted too it counted 1,753,080 violations
+at 30% of its first pass (run route-4). The flow's last stage then writes the final
+database, netlist, parasitics and GDS of the variant.
+
+The stage has not yet run to its end. On run route-4 its repair brought
+setup at SS to -11.2 ps and hold to +10 ps on the parasitics that the
+resizer sees, before any routing. Sign-off and the hand-off views therefore
+read the flow's routed database.
 
 Verification
 ------------

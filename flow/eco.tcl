@@ -6,67 +6,8 @@ set ::clock_tree_built 1
 read_sdc $::env(IECC_CTS_SDC)
 set_propagated_clock [all_clocks]
 
-# Both corners read one extraction, each with its own read_spef, as the
-# final report does. A single read for both left fast-corner hold a few ps
-# off.
-proc read_extracted_parasitics {spef} {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
-  log_cmd read_spef -corner slow $spef
-  log_cmd read_spef -corner fast $spef
-}
+source $::env(IECC_FLOW_DIR)/eco_figures.tcl
 
-proc pin_slew {pin scene} {
-  sta::redirect_string_begin
-  report_slews -scenes $scene $pin
-  regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} [sta::redirect_string_end] -> rise fall
-  return [expr {max($rise, $fall)}]
-}
-
-# Sign-off holds register clock pins to 60 ps at the typical corner. The
-# slow corner, which bounds it, is checked here. SRAM clock pins are left
-# out, as in sign-off: their clocks hang on chosen nets ahead of the
-# registers.
-set clock_slew_limit 60
-
-proc slow_clock_pins {limit} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit} {
-      continue
-    }
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      continue
-    }
-    if {[pin_slew $pin slow] > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc report_figures {title spef} {
-  read_extracted_parasitics $spef
-  puts "\n$title"
-  foreach scene {slow fast} {
-    puts [format "%s corner: setup wns %s tns %s, hold wns %s tns %s" $scene \
-      [sta::format_time [sta::worst_slack_scene $scene max] 2] \
-      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 2] \
-      [sta::format_time [sta::worst_slack_scene $scene min] 2] \
-      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 2]]
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-  puts "max slew violations [sta::max_slew_violation_count],\
-    max capacitance violations [sta::max_capacitance_violation_count]"
-  report_check_types -max_slew -max_capacitance -violators -max_count 20
-  foreach pin [slow_clock_pins $::clock_slew_limit] {
-    puts [format "clock pin %s slew %.1f ps slow, %.1f ps fast" [get_full_name $pin] \
-      [pin_slew $pin slow] [pin_slew $pin fast]]
-  }
-}
-
-define_process_corner -ext_model_index 0 X
 report_figures "routed database, before the ECO" $::env(OBJECTS_DIR)/6_0_eco_routed.spef
 
 remove_fillers
@@ -288,68 +229,7 @@ foreach name [dict keys $nets] {
 utl::info FLW 944 "$changed cells new, resized or moved, wires of $destroyed nets removed"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router lays track-assigned wires along every guide, also of nets that
-# keep their wires, and those collide with the wires (2.8 million violations
-# in the first pass on run route-3). Only nets without wires keep guides.
-set guides $::env(OBJECTS_DIR)/6_0_eco.guide
-write_guides $guides
-
-proc guide_unrouted_nets {block guides} {
-  read_guides $guides
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
-}
-
-# An ECO's detailed routing can stop on a pin without access point
-# (DRT-1231) of a net that it did not touch. The wires of those nets are
-# removed and routing starts again; a second stop removes every signal
-# wire.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-guide_unrouted_nets $block $guides
-if {[catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {[llength $pins] == 0} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set net [[$block findBTerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    } else {
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 945 "detailed routing stopped on [expr {[llength $pins] / 2}] pins without access, routing their nets again"
-  guide_unrouted_nets $block $guides
-  if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-    utl::warn FLW 946 "detailed routing stopped again ($message), routing every signal net again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    guide_unrouted_nets $block $guides
-    log_cmd detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# every net guided again, as in a routed database of the flow
-read_guides $guides
-
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-report_figures "after the ECO" $::env(OBJECTS_DIR)/6_0_eco_repaired.spef
+# detailed routing follows in a session of its own (flow/eco_route.tcl)
+write_guides $::env(RESULTS_DIR)/6_0_eco.guide
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc

@@ -1,6 +1,10 @@
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/iecc/eco
 ECO_INPUTS := $(ECO_RESULTS)/inputs.sha256
 
+# Detailed routing of the ECO runs alone, on 11 threads like the flow's.
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco IECC_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+ECO_ROUTE_THREADS ?= 11
+
 .PHONY: eco eco-force
 
 eco: final
@@ -11,16 +15,19 @@ eco: final
 $(ECO_INPUTS): eco-force
 	mkdir -p $(ECO_RESULTS)
 	cd $(CURDIR) && sha256sum $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.odb $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.sdc \
-	  flow/eco.tcl flow/port_registers.tcl flow/config.mk > $@.new
+	  flow/eco*.tcl flow/port_registers.tcl flow/config.mk > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The ECO runs in the variant 'eco' on a copy of the routed database and
-# writes 6_1_fill.odb, from which the flow's last stage makes the final
-# database, netlist, parasitics and GDS of the variant.
+# The ECO runs in the variant 'eco' on a copy of the routed database. Its
+# repair writes 6_0_eco.odb with the guides of every net, and detailed
+# routing, in a session of its own, routes every signal net again and writes
+# 6_1_fill.odb. The flow's last stage then makes the final database,
+# netlist, parasitics and GDS of the variant.
 $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	$(foreach corner,slow fast,$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/flow_clock_report.tcl \
+	$(ECO_ORFS) do-6_report do-gds
+	$(foreach corner,slow fast,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_clock_report.tcl \
 	  FLOW_CLOCK_ODB=6_final.odb FLOW_CLOCK_SDC=6_final.sdc FLOW_CLOCK_CORNER=$(corner) RUN_LOG_NAME_STEM=6_final_clock_$(corner) &&) true

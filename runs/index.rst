@@ -130,3 +130,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router), DRC check of sign-off passed
      - 14,890
      - `route-4 <route-4/record.rst>`__
+   * - eco-1
+     - ECO repair on route-4; detailed routing stopped in its first pass
+     - -11.2 (repair's own estimate, not routed)
+     - not measured
+     - +10 (repair's own estimate)
+     - 0
+     - not routed
+     - not measured
+     - `eco-1 <eco-1/record.rst>`__
