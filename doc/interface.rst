@@ -421,6 +421,9 @@ full write one and a partial write two. Sequential streams at one beat per
 cycle in each direction run at full rate, partial writes included. A stream of
 partial writes whose bursts all share address bit 0, mixed with reads of the
 same parity, runs at two thirds of full rate.
+A read of a burst whose write has not yet delivered its check bytes waits for
+them, so a stream that reads each burst right after writing it runs slower,
+at a rate that is not specified.
 
 Errors and retirement
 ---------------------

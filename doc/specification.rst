@@ -379,6 +379,10 @@ burst. It takes (1 + 1) / 4 = 0.5 accesses a cycle with full writes and (1 + 2)
 / 4 = 0.75 with partial writes. A stream of partial writes and reads whose
 bursts all share bit 0 puts 3 accesses in two cycles on one macro, 1.5 a cycle,
 and runs at two thirds of full rate.
+A stream that reads each burst soon after writing it is slower still,
+because each such read waits for its write's check word (rule 2 in Ordering
+rules). Its rate is not claimed. The hazards run reads back bursts written
+three and five writes earlier, which no longer wait, at two thirds.
 
 Misses cost more. A line covers 16 cycles of a sequential stream at full rate.
 A read stream's fill, a write stream's fill and the write-back of its dirty
@@ -887,7 +891,8 @@ PHY does and checks the memory contents in all runs. A run is chosen with
      - fills, write-backs and their order, rate on misses
    * - ``hazards``
      - write then read of one burst in consecutive cycles with late write
-       data, same-parity partial writes with reads
+       data, same-parity partial writes with reads of other bursts and with
+       reads of the bursts written three and five writes before
      - check-word version, the two-thirds rate
    * - ``errors``
      - single and double bit errors in every lane and check bit, log overflow

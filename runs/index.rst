@@ -139,3 +139,12 @@ corners and the flow's constraints, as their records say.
      - not routed
      - not measured
      - `eco-1 <eco-1/record.rst>`__
+   * - route-5
+     - GDS, whole sign-off
+     - -92.3 (flow constraints); -43.6 at sign-off
+     - -4.0 (flow constraints); -0.69 at sign-off
+     - +10.5 (flow); -7.1 at sign-off, FF
+     - 0
+     - 0 (router), DRC check of sign-off passed
+     - 15,003
+     - `route-5 <route-5/record.rst>`__

@@ -279,14 +279,28 @@ task automatic test_misses();
   check_registers();
 endtask
 
+// a same-parity stream in its steady state moves two thirds of a beat per cycle each way
+task automatic check_same_parity_rate(string stream);
+  int window = 600;
+  int read_start;
+  int write_start;
+  real read_rate;
+  real write_rate;
+
+  repeat (300) @(posedge clk);
+  read_start = read_beats_seen;
+  write_start = write_beats_sent;
+  repeat (window) @(posedge clk);
+  read_rate = real'(read_beats_seen - read_start) / real'(window);
+  write_rate = real'(write_beats_sent - write_start) / real'(window);
+  $display("%0t %s: %0.3f read and %0.3f write beats per cycle", $time, stream, read_rate, write_rate);
+  if (read_rate < 0.62 || write_rate < 0.62)
+    fail($sformatf("%s run below two thirds of full rate", stream));
+endtask
+
 // requests that meet on one burst, beat timing, and same-parity partial writes
 task automatic test_hazards();
   addr_t base = line_address('h300, 0);
-  int read_start;
-  int write_start;
-  int window = 600;
-  real read_rate;
-  real write_rate;
 
   configure_core();
   enable_core();
@@ -388,16 +402,19 @@ task automatic test_hazards();
     read_burst(base + addr_t'(2 * (k % 32)));
     write_burst(base + addr_t'(64 + 2 * (k % 32)), random_burst(), 8'h3C);
   end
-  repeat (300) @(posedge clk);
-  read_start = read_beats_seen;
-  write_start = write_beats_sent;
-  repeat (window) @(posedge clk);
-  read_rate = real'(read_beats_seen - read_start) / real'(window);
-  write_rate = real'(write_beats_sent - write_start) / real'(window);
-  $display("%0t same-parity partial writes: %0.3f read and %0.3f write beats per cycle", $time, read_rate, write_rate);
-  if (read_rate < 0.62 || write_rate < 0.62)
-    fail("same-parity partial writes run below two thirds of full rate");
+  check_same_parity_rate("same-parity partial writes");
   wait_quiet();
+
+  // the same stream reading back its own writes three and five writes behind, far enough that no read waits for
+  // the check bytes of its burst's write, so the rate must stay at two thirds
+  for (int behind = 3; behind <= 5; behind += 2) begin
+    for (int k = 0; k < 700; k++) begin
+      write_burst(base + addr_t'(2 * (k % 32)), random_burst(), 8'h3C);
+      read_burst(base + addr_t'(2 * ((k + 32 - behind) % 32)));
+    end
+    check_same_parity_rate($sformatf("same-parity partial writes read back %0d writes later", behind));
+    wait_quiet();
+  end
 
   flush_cache();
   compare_dram();

@@ -10,7 +10,7 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-4/layout.png" width="175" alt="routed layout of run route-4">
+<img src="runs/route-5/layout.png" width="175" alt="routed layout of run route-5">
 
 The block is **not signed off**. The table below gives the specification's
 targets against the latest measured figures, and `signoff/pending` lists
@@ -18,52 +18,53 @@ every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -50.9 ps in `func`, 84 of 45,358 endpoints (sign-off of the routed layout, before the timing ECO) | run route-4 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-4 |
-| hold at SS and FF | slack >= 0 | +4.4 ps at SS, -16.6 ps at FF on 64 endpoints (-7.6 ps at TT) | run route-4 |
-| port registers | within 30 ps of their mean clock arrival | 39.1 ps at SS (1,233 port registers; sign-off's bar of 45.5 ps is met) | run route-4 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-4, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-4, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-4, bench run latency |
-| SLVT share | at most 32% of cells | 6.0% (5,261 of 87,706 cells) | run route-4 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -43.6 ps in `func`, 43 of 45,358 endpoints, all clock-gate enables (sign-off of the routed layout, no timing ECO) | run route-5 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-5 |
+| hold at SS and FF | slack >= 0 | `func`: +2.8 ps at SS, -7.1 ps at FF on 17 endpoints; `shift`: -17.6 ps at SS and -21.3 ps at FF from the scan inputs | run route-5 |
+| port registers | within 30 ps of their mean clock arrival | 69.0 ps at SS, 38 of 1,233 port registers over sign-off's bar of 45.5 ps | run route-5 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-5, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-5, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-5, bench run latency |
+| SLVT share | at most 32% of cells | 6.1% (5,469 of 89,221 cells) | run route-5 |
 | outline | 2:1, 52% starting utilization | 134.7 x 267.3 um, set at 52% from the synthesis of the 32-line RTL; runs up to place-8 used 139.1 x 276.2 um from the first synthesis | flow configuration, run place-8 |
 | wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-8 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-4 |
-| static IR drop | at most 3% (21 mV) per rail | 7.2 mV VDD (1.03%), 7.1 mV VSS (1.01%) at TT, 68.5 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-4 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-4 |
-| size | about 50,000 placed cells | 71,951 cells besides buffers and ties in sign-off's count; 77,981 after synthesis, `CHECK_LINES` 32 | run route-4 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-5 |
+| static IR drop | at most 3% (21 mV) per rail | 7.1 mV VDD (1.02%), 7.0 mV VSS (1.00%) at TT, 68.7 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-5 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-5 |
+| size | about 50,000 placed cells | 71,951 cells besides buffers and ties in sign-off's count; 77,981 after synthesis, `CHECK_LINES` 32 | run route-5 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-The whole sign-off (`signoff run signoff/iecc.toml --record`, both modes at
-SS, TT and FF) ran to its end on the routed layout of run route-4, before
-the timing ECO, and gave SIGNOFF FAIL. Lock, placement, size, structure,
-design, crossings, equivalence with the synthesized netlist, grid, the
-bench (15 of 15 runs), LVS, parasitics, corners, coverage (99.3% of lines,
-98.3% of branches), macros, power, gate-level bench, IR drop, exceptions,
-constrained, sdc, routing, DRC, mutants, goals and faults passed, 25 in
-all. Slack and clocks (clock slew on 8 pins) are open with the figures above
-and in `signoff/pending`. Electrical and the proof against the RTL passed
-every item and failed only because their pending rows had become stale, so
-the rows are removed. The proof against the RTL rests on random simulation
-for 105 of 66,372 compare points (syndrome bits of the decoders). DRC ran on
-76 of the die's 378 windows, which the command draws. Three mutants survive
-the bench (`signoff/pending`). `runs/signoff.csv` holds that run's figures, as
-`signoff run --record` wrote them.
-
-The timing ECO (`make eco`) does not yet route clean, and the hand-off views
-(`make handoff`) have not yet been built from a routed run; both stand in
-`signoff/pending`. The scan-chain end rule changed after run route-4, so the
-next `make` redoes the flow from placement.
+`make signoff` ran the flow to GDS, the hand-off views, the whole sign-off
+and the own checks in one command for run route-5 (4 hours on this machine)
+and gave SIGNOFF FAIL with 26 checks passed. The flow was redone from
+placement on, because synthesis and floorplan in the build folder were
+current for their inputs, so no single command has yet run from an empty
+build folder to the end. Lock, placement, size,
+structure, design, crossings, equivalence with the synthesized netlist,
+bench (15 of 15 runs), coverage (99.3% of lines, 98.3% of branches), grid,
+LVS, parasitics, corners, power, the proof against the RTL, IR drop, macros,
+exceptions, constrained, sdc, gate-level bench, DRC, routing, mutants, goals
+and faults passed. Slack and clocks are open (setup on clock-gate enables,
+hold at FF and on the scan inputs, port-register skew), and electrical
+failed on 12 pins of one net whose slew the last repair left over the
+limit. All three are in `signoff/pending` with their figures and causes.
+The proof against the RTL rests on random simulation for 111 of 66,372
+compare points (syndrome bits of the decoders). DRC ran on 76 of the die's
+378 windows, which the command draws. `runs/signoff.csv` holds that run's
+figures, as `signoff run --record` wrote them.
 
 The project's own checks on the same netlist and GDS: no shapes on M8, M9,
-V7 or V8, the Vt mix and the scan shift through all eight chains passed; the
-four-state simulation failed on `scan_out[2]` (`signoff/pending`). The run
-records in `runs/` give the flow figures and the reports behind them. The
-block is about 1.8 times the planned size, mostly in the read tracker and
-the check-byte cache's control, the hold buffers and the clock tree.
+V7 or V8, the Vt mix and the shift through all eight scan chains passed, and
+each failed on its fault copies; the four-state simulation failed on
+`scan_out[0]` (`signoff/pending`). The timing ECO (`make eco`) has not yet
+run to its end, so sign-off and the hand-off views read the flow's routed
+database. The run records in `runs/` give the flow figures and the reports
+behind them. The block is about 1.8 times the planned size, mostly in the
+read tracker and the check-byte cache's control, the hold buffers and the
+clock tree.
 
 ## Layout of the repository
 
