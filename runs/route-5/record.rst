@@ -155,12 +155,16 @@ gate::
   -0.0436 slack (VIOLATED)
 
 The repair after global routing fixed hold in ``func`` down to 17 endpoints
-at FF, but the shift paths from the scan inputs into the first flop of each
-chain are not in the flow's constraints, so nothing repaired them. The slew
-misses all sit on ``net9314`` (A1 of OA211x2 gates such as ``_116264_``): the
-setup and hold repair ran after the slew repair in that stage, so the slew
-that its moves left was not repaired again. The port registers at the end of
-the register tree's longest branch came later than in run route-4.
+at FF. The shift paths from the scan inputs into the first flop of each
+chain miss by about 20 ps at sign-off, although the flow's constraints time
+them with the same zero minimum delay and the flow saw them met; the cause is
+not traced. The slew misses all sit on ``net9314`` (A1 of 32 OA211x2 gates
+such as ``_116264_``), driven by ``place9315``, a BUFx3 that is unchanged since
+the clock tree and stands up to 48 um from its loads. The net passed the slew
+repair after global routing with its 20% margin, so the routed wire made its
+slew more than a fifth worse than the global-route estimate. The port
+registers at the end of the register tree's longest branch came later than
+in run route-4.
 
 Own checks on the same netlist and GDS (``make -k signoff-checks
 signoff-checks-faults`` beside sign-off): no shapes on M8, M9, V7 or V8; SLVT
@@ -171,9 +175,9 @@ on ``request_pipeline.head_spare[4]``, a flop with an active-low clear that
 later loads the spare index read from the indirection macros. Chain 2 of run
 route-4 is fixed.
 
-What follows from this run: the flow's constraints should time the scan
-inputs with the ``shift`` budgets so that hold repair sees them, the slew
-repair must come again after the timing repair, chain ends must avoid flops
-fed from macros, and the enables that start at ``sch_rdata_ready`` need a
-stage that takes the ready off the clock-gate path. The timing ECO has not
+What follows from this run: long nets need a slew repair on routed
+parasitics (the timing ECO's repair does this), chain ends must avoid flops
+fed from macros, the hold of the scan inputs needs a trace of why sign-off
+and the flow differ, and the enables that start at ``sch_rdata_ready`` need
+a stage that takes the ready off the clock-gate path. The timing ECO has not
 run to its end (run eco-1).

@@ -49,8 +49,8 @@ LVS, parasitics, corners, power, the proof against the RTL, IR drop, macros,
 exceptions, constrained, sdc, gate-level bench, DRC, routing, mutants, goals
 and faults passed. Slack and clocks are open (setup on clock-gate enables,
 hold at FF and on the scan inputs, port-register skew), and electrical
-failed on 12 pins of one net whose slew the last repair left over the
-limit. All three are in `signoff/pending` with their figures and causes.
+failed on 12 pins of one net whose routed slew came out over the limit,
+although it had met it with a 20% margin on global-route parasitics. All three are in `signoff/pending` with their figures and causes.
 The proof against the RTL rests on random simulation for 111 of 66,372
 compare points (syndrome bits of the decoders). DRC ran on 76 of the die's
 378 windows, which the command draws. `runs/signoff.csv` holds that run's
