@@ -157,8 +157,12 @@ gate::
 The repair after global routing fixed hold in ``func`` down to 17 endpoints
 at FF. The shift paths from the scan inputs into the first flop of each
 chain miss by about 20 ps at sign-off, although the flow's constraints time
-them with the same zero minimum delay and the flow saw them met; the cause is
-not traced. The slew misses all sit on ``net9314`` (A1 of 32 OA211x2 gates
+them with the same zero minimum delay and the flow saw them met. The
+flow's written constraints keep the reference register that was chosen after
+the tree (``error_counter.lookup_row[7]``), while sign-off measures from the
+register at the mean of the routed tree (197 ps at FF), and the first flop of
+chain 5 is clocked at 261 ps. The moved reference is the likely cause; its
+arrival in the flow's view was not measured. The slew misses all sit on ``net9314`` (A1 of 32 OA211x2 gates
 such as ``_116264_``), driven by ``place9315``, a BUFx3 that is unchanged since
 the clock tree and stands up to 48 um from its loads. The net passed the slew
 repair after global routing with its 20% margin, so the routed wire made its
@@ -177,7 +181,7 @@ route-4 is fixed.
 
 What follows from this run: long nets need a slew repair on routed
 parasitics (the timing ECO's repair does this), chain ends must avoid flops
-fed from macros, the hold of the scan inputs needs a trace of why sign-off
-and the flow differ, and the enables that start at ``sch_rdata_ready`` need
+fed from macros, the scan inputs need a hold margin or a reference chosen
+again on the routed tree, and the enables that start at ``sch_rdata_ready`` need
 a stage that takes the ready off the clock-gate path. The timing ECO has not
 run to its end (run eco-1).
