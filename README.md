@@ -50,8 +50,10 @@ exceptions, constrained, sdc, gate-level bench, DRC, routing, mutants, goals
 and faults passed. Slack and clocks are open (setup on clock-gate enables,
 hold at FF and on the scan inputs, port-register skew), and electrical
 failed on 12 pins of one net whose routed slew came out over the limit,
-although it had met it with a 20% margin on global-route parasitics. All three are in `signoff/pending` with their figures and causes.
-The proof against the RTL rests on random simulation for 111 of 66,372
+although it had met it with a 20% margin on global-route parasitics. All
+three are in `signoff/pending` with their figures and causes, as are the two
+mutants that survive the bench because they change no port. The proof
+against the RTL rests on random simulation for 111 of 66,372
 compare points (syndrome bits of the decoders). DRC ran on 76 of the die's
 378 windows, which the command draws. `runs/signoff.csv` holds that run's
 figures, as `signoff run --record` wrote them.
