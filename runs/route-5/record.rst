@@ -170,6 +170,12 @@ slew more than a fifth worse than the global-route estimate. The port
 registers at the end of the register tree's longest branch came later than
 in run route-4.
 
+Mutants passed with three survivors (12, 99 and 105) on the bench of that
+configuration. The hazards run was then extended to read back recent
+same-parity writes, which catches mutant 105 (0.593 read beats per cycle on
+the mutant against 0.668 on the RTL), and the CI run of ``.ci/run`` on commit
+d926da1 lists only 12 and 99, which change no port (``signoff/pending``).
+
 Own checks on the same netlist and GDS (``make -k signoff-checks
 signoff-checks-faults`` beside sign-off): no shapes on M8, M9, V7 or V8; SLVT
 5,469 of 89,221 cells (6.1%); all eight chains traced and shifted through;
