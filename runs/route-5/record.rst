@@ -172,8 +172,9 @@ in run route-4.
 
 Mutants passed with three survivors (12, 99 and 105) on the bench of that
 configuration. The hazards run was then extended to read back recent
-same-parity writes, which catches mutant 105 (0.593 read beats per cycle on
-the mutant against 0.668 on the RTL), and the CI run of ``.ci/run`` on commit
+same-parity writes, which catches mutant 105 (in the hazards run against a
+copy of the RTL with the mutant applied by hand, 0.593 read beats per cycle
+against 0.668 on the RTL), and the CI run of ``.ci/run`` on commit
 d926da1 lists only 12 and 99, which change no port (``signoff/pending``).
 
 Own checks on the same netlist and GDS (``make -k signoff-checks
