@@ -91,3 +91,8 @@ min = 35.2
 [[goal]]
 figure = "bench_remap_latency_cycles"
 max = 5
+
+# outline at RTL freeze: 134.730 x 267.300 um, 52% starting utilization on a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 36014
