@@ -72,13 +72,42 @@ namespace eval iecc_scan {
 
   # Yosys names each flop after the cell it was inferred as. $_SDFF_PN and
   # $_SDFFE_PN flops are cleared by an active-low signal whatever the
-  # enable, as the synchronized resets do. A $_SDFFCE_ flop clears only when
-  # enabled, and an active-high clear is functional logic: in run route-4,
-  # chain 2 ended on check_cache.job_line[2][4]$_SDFFE_PP0P_, which the
-  # reset leaves unknown.
+  # enable, as the synchronized resets do.
   proc reset_flop {inst} {
     set name [$inst getName]
     return [expr {[string match {*$_SDFF_PN*} $name] || [string match {*$_SDFFE_PN*} $name]}]
+  }
+
+  # the scan flops in the logic in front of a port, up to the first flops
+  proc flops_behind {bterm} {
+    set found {}
+    set stack [list [$bterm getNet]]
+    set seen {}
+    while {[llength $stack] > 0} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master]} {
+          dict set found [$driver getName] $driver
+        } elseif {![regexp {^DFF} $master]} {
+          foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+              lappend stack [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    return [dict values $found]
   }
 }
 
@@ -111,23 +140,88 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [iecc_scan::chain_order [dict get $domains reg_clk]]
 
-# A chain must not end on a synchronizer's first stage, whose output would
-# then also drive a port, and must end on a flop that either reset clears,
-# so that scan_out is known after reset in functional mode. The last flop in
-# chain order that meets both moves to the end.
-set ordered {}
-foreach flops $chains {
-  set end [expr {[llength $flops] - 1}]
-  while {$end >= 0 && ([iecc_scan::first_stage [lindex $flops $end 2]] \
-      || ![iecc_scan::reset_flop [lindex $flops $end 2]])} {
-    incr end -1
-  }
-  if {$end < 0} {
-    error "scan chains: chain [llength $ordered] has no flop with a synchronous reset to end on"
-  }
-  set flops [concat [lrange $flops 0 [expr {$end - 1}]] [lrange $flops [expr {$end + 1}] end] [list [lindex $flops $end]]]
-  lappend ordered $flops
+# Chain ends
+# A chain ends on the register behind a control output, the only scan flop
+# in front of that port, so scan_out is known after a reset exactly when the
+# output is, and the four-state check requires that of the output. Clearing
+# by reset is not enough: in run route-5 chain 0 ended on
+# request_pipeline.head_spare[4], which is cleared but later loads a spare
+# index read from the indirection macros, and scan_out[0] went unknown. A
+# rule over the whole fan-in of a flop finds no flop at all, because control
+# flops also read payload registers that only a valid qualifies. Registers
+# that reset clears come first, and the ends go to the chains from south to
+# north. A chain that gives up its end flop takes in exchange the flop of
+# the receiving chain nearest to it, so the chains keep their lengths.
+set control_ports {
+  clk {sch_req_ready sch_wdata_ready sch_rdata_valid phy_cmd_valid phy_wdata_valid phy_rdata_ready
+    sch_rdata_error[0] sch_rdata_error[1] sch_rdata_error[2] sch_rdata_error[3]}
+  reg_clk {reg_ack reg_error reg_irq}
 }
+set ends {}
+dict for {clock ports} $control_ports {
+  set cleared {}
+  set others {}
+  foreach port $ports {
+    set flops [iecc_scan::flops_behind [$block findBTerm $port]]
+    if {[llength $flops] != 1 || [iecc_scan::first_stage [lindex $flops 0]]} {
+      continue
+    }
+    set flop [lindex $flops 0]
+    if {[iecc_scan::reset_flop $flop]} {
+      lappend cleared $flop
+    } else {
+      lappend others $flop
+    }
+  }
+  dict set ends $clock [concat $cleared $others]
+}
+set core_ends [lrange [dict get $ends clk] 0 [expr {$core_chains - 1}]]
+set register_ends [lrange [dict get $ends reg_clk] 0 0]
+if {[llength $core_ends] < $core_chains || [llength $register_ends] < 1} {
+  error "scan chains: [llength $core_ends] clk and [llength $register_ends] reg_clk registers behind control outputs to end on"
+}
+set core_ends [lmap flop $core_ends {
+  list [expr {[[$flop getBBox] yMin] / double($dbu)}] $flop
+}]
+set chain_ends [concat [lmap item [lsort -real -index 0 $core_ends] {lindex $item 1}] $register_ends]
+
+proc chain_index {chains inst} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set index [lsearch -exact -index 2 [lindex $chains $chain] $inst]
+    if {$index >= 0} {
+      return [list $chain $index]
+    }
+  }
+  error "scan chains: [$inst getName] is on no chain"
+}
+
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set end [lindex $chain_ends $chain]
+  lassign [chain_index $chains $end] owner index
+  set item [lindex $chains $owner $index]
+  set flops [lindex $chains $owner]
+  set flops [lreplace $flops $index $index]
+  if {$owner != $chain} {
+    set receiving [lindex $chains $chain]
+    set nearest ""
+    foreach candidate [lrange $receiving 0 end-1] {
+      if {[lindex $candidate 2] in $chain_ends} {
+        continue
+      }
+      set distance [expr {abs([lindex $candidate 0] - [lindex $item 0]) + abs([lindex $candidate 1] - [lindex $item 1])}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $candidate]
+      }
+    }
+    set swapped [lindex $nearest 1]
+    set flops [linsert $flops $index $swapped]
+    set at [lsearch -exact $receiving $swapped]
+    lset chains $chain [lreplace $receiving $at $at]
+  }
+  lset chains $owner $flops
+  lset chains $chain [concat [lindex $chains $chain] [list $item]]
+}
+set ordered $chains
 
 # stitch: a port buffer, each SI from the QN before it, and the last QN
 # through a port buffer to scan_out

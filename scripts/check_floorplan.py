@@ -298,6 +298,47 @@ for bit in range(args.chains):
 check("chain_ends", not first_stages, f"every scan output driven by a flop that is no synchronizer's first stage; "
       f"others: {first_stages or 'none'}")
 
+# Each chain ends on the register behind a control output, the only scan
+# flop in front of that port, so that scan_out is known after reset whenever
+# the output is. A flop that reset clears can still load an unknown value
+# later, from a macro for one.
+CONTROL_OUTPUTS = ["sch_req_ready", "sch_wdata_ready", "sch_rdata_valid", "phy_cmd_valid", "phy_wdata_valid",
+                   "phy_rdata_ready", "reg_ack", "reg_error", "reg_irq"] + [f"sch_rdata_error[{bit}]" for bit in range(4)]
+
+
+def flops_behind(bterm):
+    """Scan flops in the logic in front of an output port, up to the first flops."""
+    found, stack, seen = set(), [bterm.getNet()], set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDF"):
+                found.add(inst.getName())
+            elif not master.startswith("DFF"):
+                stack += [pin.getNet() for pin in inst.getITerms() if pin.isInputSignal()]
+    return found
+
+
+control_registers = {}
+for name in CONTROL_OUTPUTS:
+    behind = flops_behind(ports[name]) if name in ports else set()
+    if len(behind) == 1:
+        control_registers[next(iter(behind))] = name
+uncontrolled = []
+for bit in range(args.chains):
+    last = driving_flop(ports[f"scan_out[{bit}]"]) if f"scan_out[{bit}]" in ports else None
+    if last is None or last.getName() not in control_registers:
+        uncontrolled.append(f"scan_out[{bit}] from {last.getName() if last else 'no flop'}")
+check("chain_end_control", not uncontrolled, f"every scan output driven by the only register behind a control output "
+      f"({len(control_registers)} such registers); others: {uncontrolled or 'none'}")
+
 # routing layers
 low = config_value(config, "MIN_ROUTING_LAYER")
 high = config_value(config, "MAX_ROUTING_LAYER")

@@ -71,6 +71,13 @@ first = next(inst for inst in block.getInsts() if "sync.first_stage" in inst.get
 buffer, flop = chain_end(3)
 move(buffer.findITerm("A"), first.findITerm("QN").getNet())
 """,
+    "chain_end_control": """
+out_buffer, end = chain_end(4)
+before = driver(end.findITerm("SI").getNet())
+move(end.findITerm("SI"), before.findITerm("SI").getNet())
+move(before.findITerm("SI"), end.findITerm("QN").getNet())
+move(out_buffer.findITerm("A"), before.findITerm("QN").getNet())
+""",
 }
 
 # for the scan faults: the port buffer at a chain's end and the flop before it
