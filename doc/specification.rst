@@ -629,6 +629,47 @@ copy takes the gate's enable and test enable, so each flop sees the clock
 that the RTL gives it. A gate with 260 flops had about 200 ps of tree below it
 (run route-2).
 
+No clock-gate enable depends on an input port in the same cycle. A gate is
+clocked ahead of the port registers, from whose mean arrival the input budgets
+count, so an enable that waits for a port cannot meet its budget (a gate came
+about 143 ps early on the routed layout of run route-5). Where a load depends
+on a port, the gate opens on registered state that covers every load, and the
+port acts at D or on the valid and pointer flops. This changes the internal
+registers as follows, while every port stays the same in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - register
+     - gate opens
+     - effect
+   * - request pipeline, cycle-1 fields
+     - while the slot is free and ``sch_req_ready`` is high, or the skid or a
+       copy read waits
+     - a slot written without a request stays invalid
+   * - lane write registers
+     - while ``sch_wdata_ready`` is high
+     - a cycle without an accepted beat writes data that nothing reads
+   * - read tracker, PHY data register
+     - while a read burst or a fill is owed
+     - a cycle without a beat writes data that nothing reads
+   * - read tracker, output FIFO
+     - on every data beat, at the tail slot
+     - a beat that bypasses the FIFO is written into the free tail slot, and
+       the tail moves only on a push
+   * - read tracker, scheduler output register
+     - while it holds a beat, a lane beat arrives or error bits are left to
+       clear
+     - ``sch_rdata_ready`` holds the register at D
+   * - write buffer, PHY output register
+     - while a beat is sent or waits in the skid
+     - ``phy_wdata_ready`` holds the register at D
+   * - write buffer, skid register
+     - while a beat is sent and the output register is full
+     - the skid is written even when ``phy_wdata_ready`` is high, and holds a
+       beat only when it is low
+
 The macros' clock pins are taken off the clock before the tree is built and
 are hung on the register tree afterwards, each on the clock net within 60 um
 whose arrival lies closest to 90 ps before the earliest register around the

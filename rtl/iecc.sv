@@ -563,6 +563,7 @@ module iecc #(
       .clk                    (clk),
       .reset                  (reset),
       .test_enable            (scan_en),
+      .write_ready            (sch_wdata_ready),
       .write_valid            (lane_write_valid),
       .write_data             (sch_wdata_data[64 * n +: 64]),
       .write_enable           (sch_wdata_mask[n]),

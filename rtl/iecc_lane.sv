@@ -3,6 +3,7 @@ module iecc_lane (
   input  logic        reset,
   input  logic        test_enable,
 
+  input  logic        write_ready,
   input  logic        write_valid,
   input  logic [63:0] write_data,
   input  logic        write_enable,
@@ -23,10 +24,12 @@ module iecc_lane (
 
   logic input_clk;
 
-  // write register, with the check byte encoded after it
+  // write register, with the check byte encoded after it, and a gate that
+  // opens while the port is ready, wider than the load, because a clock gate
+  // cannot meet the input budget of sch_wdata_valid
   iecc_clock_gate input_gate (
     .clk         (clk),
-    .enable      (write_valid),
+    .enable      (write_ready),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (input_clk)

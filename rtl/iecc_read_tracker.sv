@@ -82,10 +82,13 @@ module iecc_read_tracker (
   logic [255:0] in_data;
   logic         in_clock;
   logic         in_ready;
+  logic         beat_expected;
 
+  // the gate opens while a read is owed, wider than the valid beats, because
+  // a clock gate cannot meet the input budget of phy_rdata_valid
   iecc_clock_gate in_gate (
     .clk         (clk),
-    .enable      (phy_rdata_valid),
+    .enable      (beat_expected),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (in_clock)
@@ -115,6 +118,7 @@ module iecc_read_tracker (
   logic       is_fill;
   logic       data_burst_back;
 
+  assign beat_expected = (outstanding != 7'd0) | fill_waiting;
   assign is_fill = fill_waiting & (fill_before == 7'd0);
   assign data_burst_back = in_valid & return_beat & !is_fill;
   assign fill_beat_valid = in_valid & is_fill;
@@ -523,22 +527,30 @@ module iecc_read_tracker (
   end
 
   logic out_clock;
+  logic out_open;
+
+  // the gate opens for a held beat, a lane beat or error bits left to clear,
+  // wider than the load, because a clock gate cannot meet the input budget of
+  // sch_rdata_ready, which holds the register at D instead
+  assign out_open = out_valid | lane_out_valid | (out_error != 4'd0);
 
   iecc_clock_gate out_gate (
     .clk         (clk),
-    .enable      (out_take),
+    .enable      (out_open),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    if (fifo_count != 4'd0) begin
-      out_data <= fifo_data[fifo_head[2:0]];
-      out_error <= fifo_error[fifo_head[2:0]];
-    end else begin
-      out_data <= lane_out_data;
-      out_error <= lane_out_uncorrectable;
+    if (out_take) begin
+      if (fifo_count != 4'd0) begin
+        out_data <= fifo_data[fifo_head[2:0]];
+        out_error <= fifo_error[fifo_head[2:0]];
+      end else begin
+        out_data <= lane_out_data;
+        out_error <= lane_out_uncorrectable;
+      end
     end
   end
 
@@ -547,9 +559,11 @@ module iecc_read_tracker (
     logic [255:0] data_q;
     logic [3:0]   error_q;
 
+    // every data beat writes the free slot at the tail, so the gate needs no
+    // ready, and only a push moves the tail
     iecc_clock_gate fifo_gate (
       .clk         (clk),
-      .enable      (fifo_push && fifo_tail == i),
+      .enable      (data_beat && fifo_tail == i),
       .reset       (reset),
       .test_enable (test_enable),
       .gated_clk   (fifo_clock)

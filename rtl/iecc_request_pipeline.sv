@@ -107,6 +107,7 @@ module iecc_request_pipeline #(
   logic        s1_fire;
   logic        s1_free;
   logic        s1_load;
+  logic        s1_open;
   logic        copy_waiting;
   logic        copy_first;
   logic        take_skid;
@@ -161,6 +162,7 @@ module iecc_request_pipeline #(
   assign take_skid = s1_free & skid_valid & !copy_first;
   assign take_port = s1_free & !skid_valid & accept & !copy_first;
   assign s1_load = s1_free & (copy_waiting | skid_valid | accept);
+  assign s1_open = s1_free & (copy_waiting | skid_valid | ready);
   assign copy_request_held = s1_valid & s1_copy;
   assign copy_request_fired = s1_fire & s1_copy;
 
@@ -234,9 +236,12 @@ module iecc_request_pipeline #(
     end
   end
 
+  // the gate opens on the registered ready, wider than the load, because a
+  // clock gate cannot meet the input budget of sch_req_valid, and a free
+  // slot that is written without a load stays invalid
   iecc_clock_gate s1_gate (
     .clk         (clk),
-    .enable      (s1_load),
+    .enable      (s1_open),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (s1_clock)

@@ -271,16 +271,23 @@ module iecc_write_buffer (
   logic out_clock;
   logic skid_clock;
   logic out_load;
-  logic skid_load;
+  logic out_open;
+  logic skid_open;
 
   // the beat and copy registers have no reset, so the output register loads
   // only a beat that is sent and otherwise holds a known value for the port
   assign out_load = (!out_valid | phy_wdata_ready) & (skid_valid | send);
-  assign skid_load = out_valid & !phy_wdata_ready & send;
+
+  // both gates open whenever a beat may move, wider than the load, because a
+  // clock gate cannot meet the input budget of phy_wdata_ready, so the ready
+  // holds the output register at D, and the skid, which is empty whenever a
+  // beat is sent, is written even when it does not store
+  assign out_open = skid_valid | send;
+  assign skid_open = out_valid & send;
 
   iecc_clock_gate out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_open),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (out_clock)
@@ -288,15 +295,17 @@ module iecc_write_buffer (
 
   iecc_clock_gate skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_open),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (skid_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_data <= skid_valid ? skid_data : send_data;
-    out_mask <= skid_valid ? skid_mask : send_mask;
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : send_data;
+      out_mask <= skid_valid ? skid_mask : send_mask;
+    end
   end
 
   always_ff @(posedge skid_clock) begin
