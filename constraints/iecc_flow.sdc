@@ -7,3 +7,8 @@ source $::env(IECC_FUNC_SDC)
 # so no path from it is timed there. Here it would be timed against the core
 # period and would take the setup repair for its 21,000 loads.
 set_false_path -from [get_ports scan_en] ;# constant in every sign-off mode
+
+# Repair splits every net over 24 loads while cells can still move. A net of
+# 32 loads over 48 um met the slew limit on its estimate and missed it once
+# routed (net9314, run route-5).
+set_max_fanout 24 [current_design]

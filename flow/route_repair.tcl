@@ -1,8 +1,23 @@
+# port budgets from the routed tree
+# The constraints written after the tree keep the reference register that
+# was at the mean arrival then (error_counter.lookup_row[7] in run route-5),
+# while sign-off takes the register at the mean of the routed tree. From
+# here on the reference is measured again on global-route parasitics, so
+# that hold repair of the ports and of the scan inputs sees sign-off's
+# reference.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(IECC_CTS_SDC)
+set_propagated_clock [all_clocks]
+
 # Slew and capacitance are repaired with a margin of 20%, because on the
 # routed wires of run route-3 the scan_en tree and the clock-gate enables
-# came out up to 17% over the limit that they had met here.
+# came out up to 17% over the limit that they had met here. Nets are also
+# cut at 40 um. In run route-5 a BUFx3 drove 32 loads up to 48 um away
+# (net9314), met this repair and came out 9% over the slew limit once
+# routed.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 40 -verbose
 
 global_route -start_incremental
 detailed_placement
