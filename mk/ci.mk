@@ -13,5 +13,5 @@ ci-flow:
 	$(MAKE) -j3 CHECK_AFTER= ci-early check-floorplan check-floorplan-faults
 
 ci-early:
-	$(SIGNOFF) --early $(CHECK_RESULTS)/3_3_place_gp.odb -j 2 --out $(BUILD)/signoff/ci_early > $(BUILD)/ci_early.log 2>&1; \
+	$(SIGNOFF) --early $(CHECK_RESULTS)/3_3_place_gp.odb -j 6 --out $(BUILD)/signoff/ci_early > $(BUILD)/ci_early.log 2>&1; \
 	  status=$$?; cat $(BUILD)/ci_early.log; exit $$status

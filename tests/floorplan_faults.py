@@ -3,6 +3,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
@@ -96,8 +97,7 @@ def move(iterm, net):
     iterm.connect(net)
 """
 
-failures = 0
-for item, damage in faults.items():
+def run_fault(item, damage):
     damaged = work / f"{item}.odb"
     script = work / f"{item}.py"
     script.write_text(f"""import odb
@@ -110,15 +110,20 @@ odb.write_db(database, "{damaged}")
 """)
     made = subprocess.run(["openroad", "-python", "-exit", str(script)], capture_output=True, text=True)
     if made.returncode != 0 or not damaged.exists():
-        print(f"FAIL {item}: the damaged copy could not be written\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
-        failures += 1
-        continue
+        return f"FAIL {item}: the damaged copy could not be written\n{made.stdout[-2000:]}{made.stderr[-2000:]}", False
     checked = subprocess.run(["openroad", "-python", "-exit", "scripts/check_floorplan.py",
                               "--floorplan", str(results / "2_floorplan.odb"), "--placed", str(damaged),
                               "--tech-lef", args.tech_lef], capture_output=True, text=True)
     caught = checked.returncode != 0 and re.search(rf"^FAIL {item}:", checked.stdout, re.M)
-    print(f"{'PASS' if caught else 'FAIL'} {item}: the check {'fails' if caught else 'does not fail'} on the damaged copy")
-    failures += not caught
+    return f"{'PASS' if caught else 'FAIL'} {item}: the check {'fails' if caught else 'does not fail'} on the damaged copy", bool(caught)
+
+
+# four at a time, each in its own openroad session
+failures = 0
+with ThreadPoolExecutor(max_workers=4) as pool:
+    for line, caught in pool.map(lambda entry: run_fault(*entry), faults.items()):
+        print(line)
+        failures += not caught
 
 # a flow setting routed above M7
 config = work / "config.mk"
