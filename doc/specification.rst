@@ -760,6 +760,15 @@ The M6 and M7 pairs leave 7 of every 28 tracks to signals. Global routing of
 the placed design uses 3.8% of what remains on M6 and 2.8% on M7, without
 overflow (run ir-2).
 
+The grid keeps these straps after routing. Sign-off of the routed layout of
+run route-5 reads 68.7 mW and a drop of 1.02% on ``VDD`` and 1.00% on
+``VSS``, half of the power that the straps were sized for. By the strip
+formula, halving the M6 and M7 shares would take the drop to about 2%. The
+freed tracks would serve nothing: global routing of run route-5 used 19.4% of
+the M6 resources left to signals and 10.8% of M7, without overflow, and its
+detailed routing finished clean. The margin is left to the SoC's grid ahead
+of the supply pins, whose drop adds to the block's within the same 3%.
+
 Scan
 ----
 
@@ -795,9 +804,22 @@ stage. ``scan_en`` drives the test enable of all clock gates, and gated flops
 shift as well. ASAP7's scan flop has only an inverted output, so each stage
 inverts the shifted data. In the ``shift`` mode both clocks run at 100 MHz,
 and the tester holds ``rst_n`` and ``reg_rst_n`` released, so both are held
-high by case analysis. Each chain ends on a flop with a synchronous reset
-that acts whatever its enable, so every ``scan_out`` is known after a reset
-in functional mode.
+high by case analysis.
+
+Every ``scan_out`` must be known after either reset in functional mode, so
+each chain ends on the register behind a control output: the only scan flop
+in front of ``sch_req_ready``, ``sch_wdata_ready``, ``sch_rdata_valid``,
+``phy_cmd_valid``, ``phy_wdata_valid``, ``phy_rdata_ready``, a bit of
+``sch_rdata_error``, ``reg_ack``, ``reg_error`` or ``reg_irq``. Such a register
+is known whenever its output is, and the four-state simulation requires that
+of the output. Registers that reset clears are taken first, and a chain that
+gives up such a register to another chain takes one flop of that chain in
+exchange, so the lengths stay equal. A reset alone is not enough: chain 0 of
+run route-5 ended on ``request_pipeline.head_spare[4]``, which reset clears
+and which later loads a spare index from the indirection macros, and
+``scan_out[0]`` went unknown. A rule over the whole fan-in of a flop does not
+serve either, because the control flops also read payload registers that
+only a valid qualifies, and such a rule finds no flop of the design known.
 The floorplan check in CI traces every chain from its input to its output
 port, and a shift simulation of the routed netlist pushes a pattern through
 each.
