@@ -659,12 +659,14 @@ registers as follows, while every port stays the same in every cycle:
      - a beat that bypasses the FIFO is written into the free tail slot, and
        the tail moves only on a push
    * - read tracker, scheduler output register
-     - while it holds a beat, a lane beat arrives or error bits are left to
-       clear
-     - ``sch_rdata_ready`` holds the register at D
+     - while it or the lane outputs hold a beat, while error bits are left to
+       clear, and in the first cycle after a reset
+     - ``sch_rdata_ready`` holds the register at D, and a reset loads it as
+       before
    * - write buffer, PHY output register
      - while a beat is sent or waits in the skid
-     - ``phy_wdata_ready`` holds the register at D
+     - ``phy_wdata_ready`` holds the register at D, and a reset loads it as
+       before
    * - write buffer, skid register
      - while a beat is sent and the output register is full
      - the skid is written even when ``phy_wdata_ready`` is high, and holds a

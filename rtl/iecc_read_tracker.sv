@@ -529,10 +529,11 @@ module iecc_read_tracker (
   logic out_clock;
   logic out_open;
 
-  // the gate opens for a held beat, a lane beat or error bits left to clear,
-  // wider than the load, because a clock gate cannot meet the input budget of
-  // sch_rdata_ready, which holds the register at D instead
-  assign out_open = out_valid | lane_out_valid | (out_error != 4'd0);
+  // while empty the register follows the lanes, so the gate opens for a held
+  // beat and whenever the lane outputs may have changed (a lane beat, error
+  // bits left to clear, the cycle after reset), wider than the load, because a
+  // clock gate cannot meet the input budget of sch_rdata_ready
+  assign out_open = out_valid | lane_out_valid | (out_error != 4'd0) | !in_ready;
 
   iecc_clock_gate out_gate (
     .clk         (clk),
@@ -542,8 +543,9 @@ module iecc_read_tracker (
     .gated_clk   (out_clock)
   );
 
+  // reset loads the register, as the reset input of its gate does for every gated register
   always_ff @(posedge out_clock) begin
-    if (out_take) begin
+    if (out_take || reset) begin
       if (fifo_count != 4'd0) begin
         out_data <= fifo_data[fifo_head[2:0]];
         out_error <= fifo_error[fifo_head[2:0]];

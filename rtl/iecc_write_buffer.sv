@@ -301,8 +301,9 @@ module iecc_write_buffer (
     .gated_clk   (skid_clock)
   );
 
+  // reset loads the register, as the reset input of its gate does for every gated register
   always_ff @(posedge out_clock) begin
-    if (out_load) begin
+    if (out_load || reset) begin
       out_data <= skid_valid ? skid_data : send_data;
       out_mask <= skid_valid ? skid_mask : send_mask;
     end
