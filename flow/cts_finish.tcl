@@ -197,7 +197,10 @@ estimate_parasitics -placement
 
 # setup repair capped; hold at both corners, and the stage goes on when
 # the repair reaches its buffer limit, so that the misses show at sign-off
+source $::env(IECC_FLOW_DIR)/clock_network.tcl
+clock_network_dont_touch 1
 repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
+clock_network_dont_touch 0
 if {[catch {repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
   utl::warn FLW 912 "hold repair stopped: $message"
 }
