@@ -21,7 +21,8 @@ is copied to a spare row by the copy engine and remapped through an
 indirection table.
 
 The block is implemented flat on ASAP7 with the metal stack cut to M1 to M7,
-at 1.1 GHz. It is planned at about 50,000 placed cells and has ten SRAM
+at 1.1 GHz. The requirements plan it at about 50,000 placed cells, and it is
+built at about 79,000 cells after synthesis (section Size). It has ten SRAM
 macros. The ports,
 registers, check code and the outcomes where requests meet are specified in
 Interface and are not repeated here.
@@ -176,89 +177,145 @@ staging and tag registers.
 Size
 ----
 
-The flop count below is built from the units.
+The size of the block is counted in the flow's synthesized netlist
+(``1_2_yosys.v``) before scan swap, with the Liberty files that the flow reads
+at the slow corner. ``make size-table`` writes the table below with
+``scripts/size_table.py``. Flops and clock gates are counted in the unit that
+their instance name gives. Logic cells lose their hierarchical names in
+synthesis and are therefore counted by connectivity. A logic cell belongs to
+the unit whose flops, clock gates and macros it loads through logic. A cell
+that loads more than one unit belongs to the unit whose flops and macros drive
+it, where that is one unit, and is shown as shared logic otherwise. Most of
+the shared logic loads the check-byte cache together with the request
+pipeline, the command arbiter or the copy engine. Note that the SEC-DED
+encoders follow the lanes' write registers and load only the write data
+buffer, so their cells are counted in the write data buffer. Flops are counted
+as synthesized, before the scan swap, and their area is that of the flop
+without scan.
+
+.. include:: size_table.rst
+
+The block has 253 clock gates and 56,909 logic cells besides its flops and
+macros. With the flops at the size of their scan twins (``SDFHx1``, 0.3645 um2
+against 0.2916 um2 for ``DFFHQNx1``) the standard cells take 13,356 um2. The
+macros' Liberty areas are smaller than their outlines, which take 5,043 um2
+(section Floorplan).
+
+Planned estimate
+~~~~~~~~~~~~~~~~
+
+The plan built its size from the storage that it listed. It counted about
+12,500 flops, two logic cells for each flop (about 37,000 cells), 0.36 um2 for
+a scan flop and 0.08 um2 for a logic cell (about 6,500 um2 of standard cells),
+and added about 4,000 tap and end cells and about 8,500 clock-tree, repair and
+hold buffers to reach about 50,000 placed cells. With ``CHECK_LINES`` at 32
+its storage comes to 12,796 flops. The built block has 1.7 times these flops,
+2.1 times the cells and 2.1 times the standard-cell area at scan size. The
+table sets the plan's storage beside the built flops of each unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 40 40 10 10
 
-   * - storage
-     - basis
-     - flops
-   * - check-cache tags, valid, dirty and pending bits, LRU
-     - 64 x (20 + 3) + 32
-     - 1,504
-   * - captured check words in the read tracker
-     - 64 x 64
-     - 4,096
+   * - unit
+     - planned storage
+     - planned flops
+     - built flops
+   * - read tracker
+     - captured check words, kind, set and way of 64 reads
+     - 4,608
+     - 9,908
+   * - check-byte cache
+     - tags and line state of 32 lines, update queue of four entries,
+       write-back buffer
+     - 1,628
+     - 3,541
    * - write data buffer
-     - 8 x (256 data + 32 check + 4 lane enables)
-     - 2,336
-   * - lane registers
-     - 4 x 466 (write in 65, write out 72, read in 64, line staging 64,
-       hold-buffer output 64, syndrome stage 72, read out 65)
+     - 8 beats, copy burst buffer
+     - 2,848
+     - 3,480
+   * - lane datapaths and read hold buffer
+     - lane registers
      - 1,864
+     - 2,157
    * - error log
-     - 16 x 70 + 8
+     - 16 entries and the lost count
      - 1,128
-   * - update queue
-     - 4 x 83 (check word, byte valid bits, set, way, word, state)
-     - 332
-   * - registers and bridge
-     - fields in Interface, handshake and synchronizers
+     - 1,134
+   * - register bank and bridge, clock and reset
+     - fields, handshake and synchronizers
      - 220
-   * - **storage**
-     -
-     - **11,480**
-   * - read tracker kind, set and way
-     - 64 x 8
-     - 512
-   * - request pipeline, skid buffer, copy engine, counter bypass, sweep,
-       pointers and state machines
-     - estimate
+     - 294
+   * - request pipeline, indirection table, command arbiter, copy engine,
+       error counter cache
+     - allowance for control
      - 500
-   * - **with control**
-     -
-     - **12,492**
-   * - write-back buffer (rule 4)
-     - 2 x 256
-     - 512
-   * - copy burst buffer
-     - 2 x 256
-     - 512
+     - 1,168
    * - **total**
      -
-     - **13,516**
+     - **12,796**
+     - **21,682**
 
-The storage and control rows make up the budgets' figures of about 11,500
-and 12,500 flops. The two one-burst buffers that keep internal writes apart
-from scheduler beats (section Write path) are not in those figures, and with
-them the block has about 13,500 flops, 8% above the budgets. The count takes
-the update queue at four entries, one for each write whose beats the write
-data buffer can hold. Each further entry costs about 83 flops.
+The read tracker has the largest gap. Each of its 64 slots keeps the burst
+address and two flags of its read besides the captured check word (1,920
+flops), because the error log and the error counter cache are fed from them.
+Behind the ``sch_rdata`` output register an 8-beat FIFO (2,080 flops) takes
+the beats that are already on their way from the hold buffer through the lanes
+when ``sch_rdata_ready`` falls, and a line leaves the hold buffer only when
+the FIFO has room for it. The tracker also holds the check words, addresses
+and flags of four popped lines (376 flops), and the PHY input register and the
+``sch_rdata`` output register (516 flops), which the plan counted among the
+lane registers. Its largest logic selects the scheduler beat from the FIFO and
+the lanes (4,822 cells) and the head slot's check word and address out of 64
+(3,966 cells).
 
-With the budgets' 12,500 flops and about two logic cells for each flop
-(codec, the selection of 64 captured check words, the write data buffer's
-selection and the hazard compares) the block synthesizes to about 37,000
-cells. All flops become scan flops. At 0.36 um2 for a scan flop
-(``SDFHx1``, 1.35 x 0.27 um) and about 0.08 um2 for an average logic cell,
-the standard cells take 12,500 x 0.36 + 24,500 x 0.08, or about 6,500 um2.
-The two one-burst buffers add about 370 um2 with little logic behind them.
-Placement adds tap and end cells (about 4,000 in 778 rows of 0.27 um, with
-taps every 25 um) and clock-tree, repair and hold buffers (about 8,500), which
-brings the placed count to about 50,000. All of these figures are estimates
-until the first synthesis and the first placement run, whose counts replace
-them in the run records.
+The check-byte cache has the most logic, 19,343 logic cells for 3,541 flops,
+where the plan assumed two for each flop. Its update queue has eight entries
+with sequence, age, word, twin and byte-enable fields (840 flops against 332
+for four entries). Both beats of a fill are held until they are written (512
+flops), the macros have input and output registers (270 flops), and every line
+has a 4-bit count of read pins (128 flops). The largest logic is the macro
+write data, which is chosen between the merge of an update entry into the old
+word, a fill word and an update word (4,779 cells), the loading of the update
+entries' words (3,222 cells), the victim choice (2,899 cells) and the read
+pins (1,506 cells).
+
+The write data buffer holds the ``phy_wdata`` output register, which the plan
+counted among the lane registers, and a skid behind it (576 flops together).
+The selection of the beat to send from eight scheduler beats and two copy
+beats loads both of them (5,996 cells). The lanes and the hold buffer have 293
+flops more than the plan's lane registers, although the output register and
+the PHY input and ``sch_rdata`` registers went to the write data buffer and
+the read tracker. The plan counted one beat of staging on each side of the
+hold buffer, where the hold buffer copies a whole line beside its first beat
+(768 flops), because the next line's first beat can arrive while a line waits
+for its write slot, and keeps both beats of a line at its output (512 flops).
+The control units register 28-bit addresses, 23-bit rows and 28-bit table
+entries at their pipeline stages and queue entries. The error counter cache,
+for example, keeps both of its ways at four stages (224 flops).
+
+Cells are also added after synthesis. In run route-5 the clock tree split the
+218 clock gates that clocked more than 32 flops into 872 more copies, and hold
+repair inserted 5,319 buffers after the tree and 723 after global routing.
+That routed design has 89,221 cells besides taps, fill and macros, against
+77,981 after synthesis.
+
+Corrected plan
+~~~~~~~~~~~~~~
+
+The corrected plan is about 79,000 cells after synthesis, of which about
+21,700 are flops, and about 13,400 um2 of standard cells with scan flops.
+Placement keeps about the same count (run place-8 placed 76,711 cells besides
+taps from 77,718 synthesized). The routed design has about 90,000 cells
+besides taps and fill.
 
 ``CHECK_LINES`` is planned at 64, and 32 or 64 are accepted. Halving it
 removes 32 lines of tag state (1,504 flops fall to 784, since the tag gains a
 bit) together with their compare and update logic. The value is the one that
 comes nearest 50,000 placed cells. 64 lines gave 100,511 placed cells (run
 place-2), and 32 lines with the first timing changes 85,132 (run place-3), so
-``CHECK_LINES`` is 32. Both counts are far above the estimate above, mostly
-because of the read tracker and the check cache's control, as the run records
-explain. The workload run finds the line count at the ports and fits its
-footprint to it, so it streams on hits at either value.
+``CHECK_LINES`` is 32. The workload run finds the line count at the ports and
+fits its footprint to it, so it streams on hits at either value.
 
 Pipelines
 ---------
@@ -528,7 +585,7 @@ The macros take 5,043 um2 by their LEF sizes:
      - 14.63 x 6.0
      - 526.7
 
-With about 6,500 um2 of standard cells (section Size) at 52% starting
+With the planned 6,500 um2 of standard cells (section Size) at 52% starting
 utilization, the core needs (5,043 + 6,500) / 0.52 = 22,200 um2. A 2:1
 rectangle of that area is 105 um wide and 210 um tall. The outline is set from
 the synthesized netlist, with flops at their scan size and the macros

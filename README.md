@@ -121,6 +121,7 @@ Other targets:
 | `make platform` | derives the M1 to M7 platform under `build/` |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow up to a stage |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make size-table`, `make size-table-check` | writes the specification's size table from the synthesized netlist, or compares the committed one with it |
 | `make eco` | the timing ECO on the routed database, as the flow variant `eco`; it has not yet run to its end (`signoff/pending`), so nothing else reads its result |
 | `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the routed database, in `build/handoff` |
 | `make signoff-checks` | the project's own sign-off checks on the routed results |
