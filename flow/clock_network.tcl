@@ -4,7 +4,9 @@
 # above the request pipeline's cycle-1 gate to SLVT, which moved its 62
 # flops 37 ps earlier, and the port registers spread from 28 to 61 ps
 # around their mean.
-proc clock_network_dont_touch {value} {
+# ICG cells cannot be resized (they are dont_use), so marking them only
+# keeps repair from buffering their enables; with gates 0 they stay free.
+proc clock_network_dont_touch {value {gates 1}} {
   set block [ord::get_db_block]
   set seen {}
   set nets {}
@@ -21,7 +23,9 @@ proc clock_network_dont_touch {value} {
         continue
       }
       dict set seen [$inst getName] 1
-      $inst setDoNotTouch $value
+      if {$gates || ![string match ICG* $master]} {
+        $inst setDoNotTouch $value
+      }
       foreach pin [$inst getITerms] {
         if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
           lappend nets [$pin getNet]

@@ -16,9 +16,11 @@ set_propagated_clock [all_clocks]
 # cut at 40 um. In run route-5 a BUFx3 drove 32 loads up to 48 um away
 # (net9314), met this repair and came out 9% over the slew limit once
 # routed.
+# The clock gates stay free here: marked, they stopped repair_design from
+# buffering the scan_en net up to their test enables (RSZ-3006, run route-6).
 estimate_parasitics -global_routing
 source $::env(IECC_FLOW_DIR)/clock_network.tcl
-clock_network_dont_touch 1
+clock_network_dont_touch 1 0
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 40 -verbose
 
 global_route -start_incremental
@@ -35,7 +37,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
-clock_network_dont_touch 0
+clock_network_dont_touch 0 0
 if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
   utl::warn FLW 951 "hold repair after global routing stopped: $message"
 }
