@@ -124,6 +124,7 @@ Other targets:
 | `make size-table`, `make size-table-check` | writes the specification's size table from the synthesized netlist, or compares the committed one with it |
 | `make eco` | the timing ECO on the routed database, as the flow variant `eco`; it has not yet run to its end (`signoff/pending`), so nothing else reads its result |
 | `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the routed database, in `build/handoff` |
+| `make handoff-reports HANDOFF_RUN=name` | after sign-off: the layer check, sign-off's SPEF and timing reports, the port groups' worst paths and the IR drop report and map, beside the views (integration notes, Hand-off views) |
 | `make signoff-checks` | the project's own sign-off checks on the routed results |
 
 `build/` holds every generated file. Each flow stage is redone when the
