@@ -14,5 +14,5 @@ signoff: handoff
 	exit $$status
 
 signoff-run:
-	$(SIGNOFF) -j 8 --record --out $(BUILD)/signoff/iecc > $(BUILD)/signoff.log 2>&1; \
+	$(SIGNOFF) -j 10 --record --out $(BUILD)/signoff/iecc > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 60 $(BUILD)/signoff.log; exit $$status
