@@ -65,8 +65,10 @@ synchronizer (``iecc_sync``). The crossing paths, and the paths from the two
 asynchronous reset inputs, are bounded as stated in Timing budgets.
 
 ``rst_n`` and ``reg_rst_n`` are each asserted asynchronously and released
-through their own two-flop reset synchronizer (``iecc_reset_sync``). These four
-flops are the only ones with an asynchronous clear. All other flops take a
+through their own two-flop reset synchronizer (``iecc_reset_sync``). The
+register bridge has a third on ``clk`` of its own, so that no register access
+starts or is answered from the first edge after ``rst_n`` falls. These six flops are the only
+ones with an asynchronous clear. All other flops take a
 synchronous reset from the synchronizer's output, because ASAP7 has no scan
 flop with an asynchronous reset. The clock-gate wrapper (``iecc_clock_gate``)
 ORs the synchronized reset into its enable. Gated flops are therefore clocked
@@ -831,7 +833,7 @@ of the supply pins, whose drop adds to the block's within the same 3%.
 Scan
 ----
 
-The design is full scan apart from the four reset-synchronizer flops. There
+The design is full scan apart from the six reset-synchronizer flops. There
 are eight chains, stitched by location right after global placement. The
 ``clk`` flops are shared out in equal counts over seven bands from south to
 north, and each chain runs west through the southern half of its band and
