@@ -258,3 +258,74 @@ testbench run (``+test=NAME``) unless the column says otherwise.
        workload's 68.6 mW (run route-3).
      - signoff's ir check with the edge pins as sources, runs ir-2 and
        route-3
+
+Findings during closure
+-----------------------
+
+The sign-off of the first routed runs and probes on their databases found
+the faults below in the design and its flow. Rows C1 to C5 are serious or
+moderate findings with a failing case on a routed or placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Five input ports reached clock-gate enables in the same cycle
+       (``sch_rdata_ready``, ``sch_req_valid``, ``sch_wdata_valid``,
+       ``phy_rdata_valid``, ``phy_wdata_ready``). A gate is clocked about
+       143 ps ahead of the port registers from whose mean arrival the input
+       delay counts, and ``sch_rdata_ready`` into the read tracker's output
+       FIFO gates missed setup at SS by 43.6 ps on 43 endpoints (sign-off of
+       run route-5). No repair can close such a path.
+     - serious
+     - Every such gate opens on registered state that covers its loads, and
+       the port acts at D or on the valid and pointer flops (Specification,
+       Clock gating). Every port keeps its cycle-by-cycle behaviour.
+     - a trace of every gate enable's cone in the synthesized netlist (no
+       data port left), all bench runs with the same port traces, and
+       sign-off's slack check of run route-6
+   * - C2
+     - Chain 0 ended on ``request_pipeline.head_spare[4]``, which reset
+       clears and which later loads a spare index from the indirection
+       macros, so ``scan_out[0]`` was unknown after reset in the four-state
+       simulation (run route-5).
+     - moderate
+     - Each chain ends on the only scan flop in front of a control output
+       (Specification, Scan).
+     - the floorplan and scan check in CI (item ``chain_end_control``, which
+       fails on run route-5's placed database), and the four-state check of
+       run route-6
+   * - C3
+     - Setup repair after the tree swapped the clock buffers above the
+       request pipeline's cycle-1 gate to SLVT, moving its 62 flops 37 ps
+       earlier, and the port registers spread from 28 to 61 ps around their
+       mean (a probe on run route-5's placement).
+     - serious
+     - Every buffer, inverter and clock gate of the clock network is marked
+       do-not-touch while setup is repaired.
+     - the clock report after the tree of run route-6 (31.8 ps on the
+       scheduler side, 22.5 ps on the PHY side) and sign-off's clocks check
+   * - C4
+     - The constraints that the flow wrote after the tree kept the
+       reference register of the port delays chosen then, while sign-off
+       measures from the register at the mean of the routed tree. The scan
+       inputs met hold in the flow's view and missed it at sign-off by up to
+       21.3 ps (run route-5).
+     - moderate
+     - The constraints are read again on global-route parasitics before the
+       repair there, so hold is repaired against sign-off's reference.
+     - sign-off's slack check of run route-6 in both modes
+   * - C5
+     - A BUFx3 drove 32 loads over 48 um, met the slew limit with a 20%
+       margin on global-route parasitics and missed it by 9% once routed
+       (net9314, run route-5).
+     - moderate
+     - Repair splits nets over 24 loads and cuts wires at 40 um before
+       detailed routing.
+     - sign-off's electrical check of run route-6
