@@ -286,7 +286,7 @@ moderate findings with a failing case on a routed or placed database.
      - serious
      - Every such gate opens on registered state that covers its loads, and
        the port acts at D or on the valid and pointer flops (Specification,
-       Clock gating). Every port keeps its cycle-by-cycle behaviour.
+       Clocking). Every port keeps its cycle-by-cycle behaviour.
      - a trace of every gate enable's cone in the synthesized netlist (no
        data port left), all bench runs with the same port traces, and
        sign-off's slack check of run route-6
