@@ -962,27 +962,34 @@ Timing ECO
 
 The last setup, hold and slew misses are fixed on the routed database by a
 scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
-the flow's constraints, extracts the routed parasitics, moves port registers
-and leaf buffers as stated in Clocking, and repairs slew and capacitance with
-a margin of 20%, setup with at most 100 moves on the worst endpoint, and hold
-with a margin of 10 ps. Only new, resized and moved cells are legalized, and
-every other cell stays where it is. Global routing then gives guides to the
-nets of those cells and to every net that gained or lost a pin.
+the flow's constraints and the parasitics that the flow's final report
+extracted, moves port registers and leaf buffers as stated in Clocking, and
+repairs slew and capacitance with a margin of 20%, setup with at most 100
+moves on the worst endpoint, and hold with a margin of 10 ps. Only new,
+resized and moved cells are legalized, and every other cell stays where it
+is. The nets of those cells, every net that gained or lost a pin and every
+net that the repair's incremental global routing touched then lose their
+wires and get new guides.
 
-Detailed routing runs in a session of its own and routes every signal net
-again from its guide, as the flow's own detailed routing does, so the ECO
-takes about as long as that stage. Kept wires failed the router in every
-form that was tried. With the guides of every net it laid new wires over
-the kept ones (run route-3). With guides on the changed nets alone it
-stopped on a pin without access point (DRT-1231) of a net that the ECO had
-not touched, and with that net rerouted too it counted 1,753,080 violations
-at 30% of its first pass (run route-4). The flow's last stage then writes the final
+Detailed routing runs in a session of its own. It routes only the nets
+without wires, from the guides in the database, and keeps every other wire,
+as the flow's detailed routing does after antenna repair. Two rules keep the
+kept wires usable. The database is not extracted before it is routed,
+because extraction re-encodes every wire and the router then reads the
+routed layout back with violations at almost every shape (run eco-1 counted
+1,753,080 in a quarter of its first pass). A kept net whose wire ends on a
+pin outside the 7 by 7 gcell window of the pin's preferred access point is
+routed again as well, because the router's first pass otherwise stops on
+that pin (DRT-1231). The stage fails on any router violation, antenna
+violation or unrouted net. The flow's last stage then writes the final
 database, netlist, parasitics and GDS of the variant.
 
-The stage has not yet run to its end. On run route-4 its repair brought
-setup at SS to -11.2 ps and hold to +10 ps on the parasitics that the
-resizer sees, before any routing. Sign-off and the hand-off views therefore
-read the flow's routed database.
+The stage has not yet run to its end. On run route-5 its repair brought
+setup at SS from -42.3 to -15.1 ps and hold from -34.0 to +10.0 ps on the
+parasitics that the resizer sees, and the first pass of its detailed routing
+ended with 42,445 violations, against 71,586 in the flow's own first pass
+(run eco-2). Sign-off and the hand-off views therefore read the flow's
+routed database.
 
 Verification
 ------------

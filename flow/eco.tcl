@@ -2,16 +2,23 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
+source $::env(IECC_FLOW_DIR)/eco_figures.tcl
+
+# The parasitics are those of the flow's final report. An extraction in this
+# session would re-encode the wires that detailed routing must keep.
+read_parasitics $::env(RESULTS_DIR)/6_final.spef
+
+# port delays from the register at the routed tree's mean, as sign-off takes it
 set ::clock_tree_built 1
 read_sdc $::env(IECC_CTS_SDC)
 set_propagated_clock [all_clocks]
+report_figures "routed database, before the ECO"
 
-source $::env(IECC_FLOW_DIR)/eco_figures.tcl
-
-report_figures "routed database, before the ECO" $::env(OBJECTS_DIR)/6_0_eco_routed.spef
-
+# The incremental global router can see overflow on the routed database and
+# then stops on GRT-0116 (run eco-2). Congestion is allowed, because
+# detailed routing works on the real wires and is checked to zero violations.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # cells as they stand, to find what the ECO adds, changes or moves
 proc signature {inst} {
@@ -161,9 +168,12 @@ foreach pin [slow_clock_pins $clock_slew_limit] {
   utl::info FLW 942 "[$driver getName] moved to the middle of its $sinks loads on [$net getName]"
 }
 
-# slew and capacitance, then setup and hold
+# slew and capacitance, then setup and hold, with the clock buffers kept
+source $::env(IECC_FLOW_DIR)/clock_network.tcl
+clock_network_dont_touch 1 0
 log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
+clock_network_dont_touch 0 0
 if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
   utl::warn FLW 943 "hold repair stopped: $message"
 }
@@ -227,9 +237,20 @@ foreach name [dict keys $nets] {
   }
 }
 utl::info FLW 944 "$changed cells new, resized or moved, wires of $destroyed nets removed"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The repair's own incremental global routing has already removed the wires
+# of every net that it touched, so the nets left to detailed routing are
+# counted here.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 945 "$unrouted signal nets without wires left to detailed routing"
 
 # detailed routing follows in a session of its own (flow/eco_route.tcl)
-write_guides $::env(RESULTS_DIR)/6_0_eco.guide
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc

@@ -1,11 +1,18 @@
 # Both corners read one extraction, each with its own read_spef, as the
 # final report does. A single read for both left fast-corner hold a few ps
 # off.
+proc read_parasitics {spef} {
+  log_cmd read_spef -corner slow $spef
+  log_cmd read_spef -corner fast $spef
+}
+
+# Extraction re-encodes the wire of every net, and the detailed router reads
+# such wires back with violations at almost every shape. It therefore runs
+# only on a database that has been written and is not routed again.
 proc read_extracted_parasitics {spef} {
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $spef
-  log_cmd read_spef -corner slow $spef
-  log_cmd read_spef -corner fast $spef
+  read_parasitics $spef
 }
 
 proc pin_slew {pin scene} {
@@ -37,8 +44,7 @@ proc slow_clock_pins {limit} {
   return $pins
 }
 
-proc report_figures {title spef} {
-  read_extracted_parasitics $spef
+proc report_figures {title} {
   puts "\n$title"
   foreach scene {slow fast} {
     puts [format "%s corner: setup wns %s tns %s, hold wns %s tns %s" $scene \

@@ -8,27 +8,101 @@ read_sdc $::env(IECC_CTS_SDC)
 set_propagated_clock [all_clocks]
 source $::env(IECC_FLOW_DIR)/eco_figures.tcl
 
-# every signal net routed again from its guide
-# Kept wires failed the router on run route-4's ECO in every form that was
-# tried. With the guides of every net it laid track-assigned wires over the
-# kept ones (2.8 million violations in its first pass, run route-3). With
-# guides on the rerouted nets alone it stopped on a pin without access point
-# of a kept net (DRT-1231), and, once that net was rerouted too, counted
-# 1,753,080 violations at 30% of its first pass, in the same session as in
-# a new one. So only the placement of the ECO is kept.
-set removed 0
+# kept wires that the first pass cannot read
+# The first pass takes a kept net's pins from where its wire ends on them,
+# and stops on DRT-1231 if that point lies in another 7 x 7 gcell window than
+# every access point of the pin (run eco-2, on scan-enable pins that span a
+# window edge). The wire of every net that ends on a pin outside the window
+# of the pin's preferred access point is therefore removed, and the net is
+# routed again from its guide.
+set gcells_x [[$block getGCellGrid] getGridX]
+set gcells_y [[$block getGCellGrid] getGridY]
+set window_x [expr {7 * ([lindex $gcells_x 1] - [lindex $gcells_x 0])}]
+set window_y [expr {7 * ([lindex $gcells_y 1] - [lindex $gcells_y 0])}]
+proc windows {coordinate size} {
+  set result [list [expr {$coordinate / $size}]]
+  if {$coordinate % $size == 0 && $coordinate > 0} {
+    lappend result [expr {$coordinate / $size - 1}]
+  }
+  return $result
+}
+
+set suspect {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set last [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      set last [list $x $y]
+      if {$extension == 0} {
+        lappend points $last
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend points $last
+    }
+  }
+  $decoder -delete
+  foreach iterm [$net getITerms] {
+    set access [lindex [$iterm getPrefAccessPoints] 0]
+    if {$access eq ""} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [$access getPoint] access_x access_y
+    lassign [[$iterm getInst] getLocation] x0 y0
+    set access_x [expr {$access_x + $x0}]
+    set access_y [expr {$access_y + $y0}]
+    foreach point $points {
+      lassign $point x y
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      foreach index [windows $x $window_x] {
+        if {$index ni [windows $access_x $window_x]} {
+          dict set suspect [$net getName] $net
+        }
+      }
+      foreach index [windows $y $window_y] {
+        if {$index ni [windows $access_y $window_y]} {
+          dict set suspect [$net getName] $net
+        }
+      }
+    }
   }
 }
-utl::info FLW 948 "wires of $removed signal nets removed"
-read_guides $::env(RESULTS_DIR)/6_0_eco.guide
+dict for {name net} $suspect {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 948 "wires of [dict size $suspect] kept nets removed, since they end on a pin outside its access window"
 
+# only the nets without wires, from the guides in the database
+# Every net that keeps its wire counts as routed, so the router leaves it in
+# its first three passes and moves it later only where it meets a violation.
+# Those wires must come unchanged from the flow's detailed routing: once
+# extracted in the ECO's session (run eco-1), they read back with about
+# 1.75 million violations in a quarter of the first pass.
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 946 "detailed routing of the ECO left $violations violations"
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log] > 0} {
+  utl::error FLW 947 "antenna violations after the ECO"
+}
+if {![design_is_routed]} {
+  utl::error FLW 949 "the ECO left unrouted nets"
+}
 
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
@@ -37,4 +111,5 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-report_figures "after the ECO" $::env(OBJECTS_DIR)/6_0_eco_repaired.spef
+read_extracted_parasitics $::env(OBJECTS_DIR)/6_0_eco_repaired.spef
+report_figures "after the ECO"

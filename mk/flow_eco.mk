@@ -14,17 +14,18 @@ eco: final
 # changes, so that a fresh checkout with a current build does not redo it.
 $(ECO_INPUTS): eco-force
 	mkdir -p $(ECO_RESULTS)
-	cd $(CURDIR) && sha256sum $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.odb $(FLOW_RESULTS:$(CURDIR)/%=%)/6_final.sdc \
-	  flow/eco*.tcl flow/port_registers.tcl flow/config.mk > $@.new
+	cd $(CURDIR) && sha256sum $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(FLOW_RESULTS:$(CURDIR)/%=%)/$(file)) \
+	  flow/eco*.tcl flow/port_registers.tcl flow/clock_network.tcl flow/config.mk > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The ECO runs in the variant 'eco' on a copy of the routed database. Its
-# repair writes 6_0_eco.odb with the guides of every net, and detailed
-# routing, in a session of its own, routes every signal net again and writes
-# 6_1_fill.odb. The flow's last stage then makes the final database,
-# netlist, parasitics and GDS of the variant.
+# The ECO runs in the variant 'eco' on a copy of the routed database and
+# the parasitics of its final report. The repair writes 6_0_eco.odb, in which
+# only the nets that it changed have lost their wires, and detailed routing,
+# in a session of its own, routes those nets and writes 6_1_fill.odb. The
+# flow's last stage then makes the final database, netlist, parasitics and
+# GDS of the variant.
 $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(FLOW_RESULTS)/$(file)) $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

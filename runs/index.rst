@@ -148,3 +148,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router), DRC check of sign-off passed
      - 15,003
      - `route-5 <route-5/record.rst>`__
+   * - eco-2
+     - ECO repair on route-5; detailed routing keeping the other wires, stopped after its first pass
+     - -15.1 (repair's own estimate, not routed)
+     - not measured
+     - +10.0 (repair's own estimate)
+     - 0
+     - 42,445 after the first pass (router)
+     - not measured
+     - `eco-2 <eco-2/record.rst>`__
