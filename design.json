@@ -56,7 +56,8 @@
       "+test=reg_port",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=error_counts"
+      "+test=error_counts",
+      "+test=copy_writebacks"
     ]
   },
   "spec": "doc/specification.rst",

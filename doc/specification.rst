@@ -450,6 +450,68 @@ that miss on each new line need about 1.25 accesses a cycle on each macro with
 full writes and run at about 80% of full rate (an estimate). The rate on misses
 is measured in the misses run and is not claimed.
 
+Line fills and write-backs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup that misses allocates its way, marks the line pending and queues a
+line job. The job names the way, the line to fill and, when the victim is
+dirty, the victim's line. The queue holds four jobs and runs in order, and a
+lookup that would need a fifth waits at its lookup. The line engine takes the
+head job, reads a dirty victim from the macros into the write-back buffer,
+issues the write-back command and then the fill command. It starts a victim
+read only while the buffer is empty. The buffer empties when the second beat
+of the previous write-back has left it for the ``phy_wdata`` output registers,
+which happens in write-command order behind every earlier write. A fill
+command is issued only while no other fill is outstanding, so it also waits
+until the previous fill's data has been written into its way. A pending line
+is pinned until its fill has been written, and reads of it capture their words
+only after that.
+
+One write-back line is therefore enough. In the message model one lookup of a
+copy read, or of a write to a row under copy, takes the lines of both rows
+and can evict two dirty lines at once. In the RTL each of those lines has a
+lookup of its own (the copy entry of the spare's line, the copy read of the
+row's line and the late lookup of a write's second row), so each dirty victim
+has its own job. The second job waits in the queue, with its way already
+allocated and pinned, until the first write-back has left the buffer. The
+engine waits only for the PHY to take commands and write beats and to return
+fill data, never for a lookup, so the queue cannot deadlock.
+
+The run ``copy_writebacks`` retires two rows while both ways of every set
+that their own and their spare's check lines map to are dirty, with reads
+and writes of the row during the copy. The first copy burst then needs two
+write-backs back to back before both of its lines can be filled. In the first
+copy the row's and the spare's lines share their sets and the PHY takes no
+write data for 150 cycles as the copy starts, and in the second they map to
+different sets under steady back-pressure. The table gives the cycles at the
+PHY-side port for the first copy burst over seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - case
+     - first write-back issued
+     - its data taken
+     - second write-back issued
+     - row line filled
+   * - same sets, PHY latency 40, write data held for 150 cycles
+     - 6
+     - 187 to 191
+     - 194 to 198
+     - 235 to 240
+   * - different sets, PHY latency 60, write data taken on 25% of cycles and
+       commands on 85%
+     - 5 to 6
+     - 9 to 14
+     - 17 to 19
+     - 79 to 82
+
+Cycles are counted from the copy read of the burst. The second write-back
+follows as soon as the first has left the buffer, and the row line's fill
+then waits for the spare line's fill to return. Every read, the spare row and
+every check line matched the reference model.
+
 Ordering rules
 --------------
 
@@ -530,8 +592,8 @@ and the RTL implements them unless noted.
 - The message model needs a write-back buffer of two lines, because a copy
   read or a write to a row under copy can evict two dirty lines in one
   lookup. The RTL keeps one write-back line and a queue of line jobs that
-  runs in order. No bench run yet makes both ways of the set of R and S
-  dirty just before a copy, so this case is open.
+  runs in order, which is enough for the reasons given in section Line fills
+  and write-backs.
 
 Errors and retirement
 ---------------------
@@ -1044,6 +1106,11 @@ PHY does and checks the memory contents in all runs. A run is chosen with
    * - ``random``
      - constrained random traffic with errors and register accesses
      - scoreboard against the reference model
+   * - ``copy_writebacks``
+     - two row copies whose row and spare lines miss in sets with both ways
+       dirty, a slow PHY, reads and writes of the row during the copy
+     - reads, the spare row and every check line, one write-back of each
+       dirty line ahead of its next fill
 
 The ordering rules are model-checked in Murphi in one model of the messages and
 one of the request pipeline cycle by cycle, before the check cache, read

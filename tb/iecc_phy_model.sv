@@ -28,9 +28,10 @@ module iecc_phy_model (
   } return_beat_t;
 
   typedef struct {
-    int    issued;
-    int    paid;
-    addr_t address;
+    int     issued;
+    int     paid;
+    addr_t  address;
+    command item;
   } owed_write_t;
 
   command       commands [$];
@@ -117,8 +118,10 @@ module iecc_phy_model (
           automatic int paid = (prepaid >= 2) ? 2 : prepaid;
           prepaid -= paid;
           if (paid < 2) begin
-            owed.push_back('{issued: cycle, paid: paid, address: phy_cmd_addr});
+            owed.push_back('{issued: cycle, paid: paid, address: phy_cmd_addr, item: item});
             write_beats_owed += 2 - paid;
+          end else begin
+            item.data_at = $realtime;
           end
           // the last copy write of a row ends its copy
           if (model.active_spare(spare) && phy_cmd_addr == {spare, 5'd31}) model.finish_copy();
@@ -132,7 +135,10 @@ module iecc_phy_model (
         if (owed.size() > 0) begin
           owed[0].paid++;
           write_beats_owed--;
-          if (owed[0].paid == 2) void'(owed.pop_front());
+          if (owed[0].paid == 2) begin
+            owed[0].item.data_at = $realtime;
+            void'(owed.pop_front());
+          end
         end else begin
           prepaid++;
         end
@@ -167,7 +173,7 @@ module iecc_phy_model (
       end
 
       phy_cmd_ready <= !phy_cmd_hold && chance(phy_cmd_ready_percent);
-      phy_wdata_ready <= chance(phy_wdata_ready_percent);
+      phy_wdata_ready <= !phy_wdata_hold && chance(phy_wdata_ready_percent);
     end
   end
 

@@ -596,14 +596,17 @@ module iecc_tb;
       read_register(REG_LOG_INFO, info);
       read_register(REG_LOG_SYNDROME, syndrome);
       reg_access(1, REG_LOG_POP, '0, dummy, error, done);
-      foreach (model.log_entries[j]) begin
-        log_entry_t entry = model.log_entries[j];
-        if (found >= 0) break;
-        if (entry.address == address[27:0] && entry.lanes == info[7:0] && entry.beat == info[8]
-            && entry.syndrome == syndrome && (lenient || entry.not_counted == info[9]))
-          found = j;
-        if (ordered && found < 0) break;
-      end
+      // out of order, an entry that must be logged is matched ahead of an optional one with the same fields
+      for (int pass = ordered ? 1 : 0; pass < 2 && found < 0; pass++)
+        foreach (model.log_entries[j]) begin
+          log_entry_t entry = model.log_entries[j];
+          if (found >= 0) break;
+          if (pass == 0 && entry.optional) continue;
+          if (entry.address == address[27:0] && entry.lanes == info[7:0] && entry.beat == info[8]
+              && entry.syndrome == syndrome && (lenient || entry.not_counted == info[9]))
+            found = j;
+          if (ordered && found < 0) break;
+        end
       if (found < 0) begin
         string expected = "none";
         if (model.log_entries.size() > 0)
@@ -729,6 +732,7 @@ module iecc_tb;
       "reg_port": test_reg_port();
       "random": test_random();
       "error_counts": test_error_counts();
+      "copy_writebacks": test_copy_writebacks();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

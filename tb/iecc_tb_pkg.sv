@@ -13,8 +13,9 @@ package iecc_tb_pkg;
   int rdata_ready_percent = 100;
   int request_gap_percent = 0;
 
-  // phy_cmd_ready held low while set, and one read returned late
+  // phy_cmd_ready or phy_wdata_ready held low while set, and one read returned late
   bit    phy_cmd_hold = 0;
+  bit    phy_wdata_hold = 0;
   addr_t slow_read_address = '0;
   int    slow_read_cycles = 0;
 
@@ -98,6 +99,7 @@ package iecc_tb_pkg;
     bit      write;
     addr_t   address;
     realtime issued_at;
+    realtime data_at;
   endclass
 
   command     command_history [$];

@@ -1386,3 +1386,247 @@ task automatic test_error_counts();
   check_irq();
   check_registers();
 endtask
+
+// a row copy whose row and spare lines miss in sets with both ways dirty, behind a slow PHY
+task automatic test_copy_writebacks();
+  configure_core();
+  enable_core();
+  phy_gap_percent = 10;
+
+  // lines of the writes that hold the write path, cached first so that those writes hit
+  read_burst(line_address('h3801, 0));
+  read_burst(line_address('h3802, 0));
+  wait_quiet();
+
+  // row and spare share their sets, and the PHY takes no write data while the copy starts
+  copy_behind_dirty_sets(23'h00_0A31, 8'h19, 1, 150, 40, 100, 40);
+
+  // row and spare in sets of their own, with random back-pressure on write data and commands
+  copy_behind_dirty_sets(23'h00_0B46, 8'h2B, 0, 0, 25, 85, 60);
+
+  check_registers();
+endtask
+
+task automatic copy_behind_dirty_sets(row_t row, logic [7:0] index, bit shared, int hold_cycles, int ready_percent,
+                                      int command_percent, int latency);
+  row_t spare = spare_row(SPARE_BASE_ROW, index);
+  row_t started;
+  int fillers [$];
+  int filler_group [$];
+  int copy_end;
+  int waited = 0;
+  int rounds = 0;
+  int mismatches = 0;
+  int late_commands = 0;
+  logic [31:0] value;
+
+  // the row, with a corrected lane in burst 5 and an uncorrectable one in burst 20
+  for (int k = 0; k < 32; k++) preload_burst(row_address(row, 5'(k)), random_burst());
+  flip_data_bit(row_address(row, 5'd5), 1, 3, 27);
+  flip_data_bit(row_address(row, 5'd20), 0, 2, 8);
+  flip_data_bit(row_address(row, 5'd20), 0, 2, 61);
+
+  // two other lines in every set that a check line of the row or of the spare maps to, with 32 or 64 lines alike
+  for (int g = 0; g < 4; g++)
+    for (int n = 1; n <= 2; n++) begin
+      fillers.push_back(int'(line_of(row_address(row, 5'(8 * g)))) + 1024 * n);
+      filler_group.push_back(g);
+      if (!shared) begin
+        fillers.push_back(int'(line_of(row_address(spare, 5'(8 * g)))) + 1024 * n);
+        filler_group.push_back(g);
+      end
+    end
+  foreach (fillers[f])
+    for (int w = 0; w < 8; w++) preload_burst(line_address(fillers[f], w), random_burst());
+
+  // both ways of each of those sets dirty, one full and one partial write in each line
+  foreach (fillers[f]) begin
+    write_burst(line_address(fillers[f], 1), random_burst());
+    write_burst(line_address(fillers[f], 6), random_burst(), 8'h5A);
+  end
+  wait_quiet();
+
+  write_register(REG_NEXT_SPARE, {24'd0, index});
+  phy_latency = latency;
+  phy_cmd_ready_percent = command_percent;
+  keep_history = 1;
+  command_history.delete();
+
+  // two writes whose beats fill the PHY's write path, so the first victim's write-back cannot leave its buffer
+  if (hold_cycles > 0) begin
+    phy_wdata_hold = 1;
+    write_burst(line_address('h3801, 2), random_burst());
+    write_burst(line_address('h3802, 3), random_burst(), 8'h0F);
+    while (count_commands(1, line_address('h3802, 3)) == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+  end
+  phy_wdata_ready_percent = ready_percent;
+
+  write_register(REG_RETIRE_ROW, {9'd0, row});
+  if (!model.active_spare(started) || started != spare) begin
+    fail($sformatf("model started no copy of row %h to spare %h", row, spare));
+    phy_wdata_hold = 0;
+    return;
+  end
+
+  fork
+    begin
+      repeat (hold_cycles) @(posedge clk);
+      phy_wdata_hold = 0;
+    end
+    // reads and writes of the row from its first copy read until the copy ends
+    begin
+      int ahead = 0;
+      while (count_commands(0, row_address(row, 5'd0)) == 0 && ahead < 4000) begin
+        @(posedge clk);
+        ahead++;
+      end
+      // writes stay below burst 28 and stop once the copy has written the spare's burst 28, because the model cannot
+      // tell on which side of the copy's end a write accepted in its last cycles falls, and the PHY model ends the
+      // copy at the first write of the spare's last burst
+      while (model.copy_active.size() != 0 && rounds < 400) begin
+        int burst = random_below(32);
+        bit writing = count_commands(1, row_address(spare, 5'd28)) == 0 && pending_requests.size() == 0;
+        addr_t address;
+        addr_t written;
+        if (burst == 5 || burst == 20) burst++;
+        address = row_address(row, 5'(burst));
+        written = row_address(row, 5'(burst % 28));
+        case (rounds % 5)
+          0: if (writing) write_burst(written, random_burst());
+             else read_burst(address);
+          1: read_burst(address);
+          2: begin
+            if (writing) write_burst(written, random_burst(), 8'h3C);
+            read_burst(written);
+          end
+          3: read_burst(line_address(fillers[random_below(fillers.size())], 6));
+          default: begin
+            read_burst(written);
+            if (writing) write_burst(written, random_burst(), 8'hC3, 8);
+          end
+        endcase
+        if (rounds == 7) read_burst(row_address(row, 5'd5));
+        if (rounds == 11) read_burst(row_address(row, 5'd20));
+        if (rounds == 13) read_burst(row_address(row, 5'd31));
+        repeat (30) @(posedge clk);
+        rounds++;
+      end
+    end
+  join
+
+  waited = 0;
+  while (model.copy_active.size() != 0 && waited < 40000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (model.copy_active.size() != 0) begin
+    fail($sformatf("copy of row %h still running %0d cycles after its traffic", row, waited));
+    finish_run();
+  end
+  wait_quiet(200);
+  phy_wdata_ready_percent = 100;
+  phy_cmd_ready_percent = 100;
+  copy_end = command_history.size();
+  $display("%0t copy of row %h to %h done with %0d rounds of traffic, %0d commands", $time, row, spare, rounds,
+           copy_end);
+
+  report_copy_lines(row, spare, fillers, filler_group);
+
+  // written-back lines read back through their fills, and the row from its spare
+  foreach (fillers[f]) begin
+    read_burst(line_address(fillers[f], 1));
+    read_burst(line_address(fillers[f], 6));
+  end
+  for (int k = 0; k < 32; k++) read_burst(row_address(row, 5'(k)));
+  wait_quiet();
+
+  flush_cache();
+  for (int i = copy_end; i < command_history.size(); i++)
+    if (row_of(command_history[i].address) == row) late_commands++;
+  if (late_commands != 0) fail($sformatf("%0d commands reached row %h after its copy", late_commands, row));
+
+  // every dirty line was written back once, and never filled again ahead of its write-back
+  foreach (fillers[f]) begin
+    addr_t line = check_address(CHECK_BASE_VALUE, 25'(fillers[f]));
+    int write_back = first_command(1, line);
+    int fill = first_command(0, line);
+    if (count_commands(1, line) != 1)
+      fail($sformatf("dirty check line %h written back %0d times", fillers[f], count_commands(1, line)));
+    if (fill >= 0 && (write_back < 0 || fill < write_back))
+      fail($sformatf("dirty check line %h filled at command %0d, before its write-back at %0d", fillers[f], fill,
+                     write_back));
+  end
+  keep_history = 0;
+
+  // the spare row and its check lines
+  for (int k = 0; k < 32; k++) begin
+    addr_t address = row_address(spare, 5'(k));
+    if (dram.read(address) !== model.image.read(address)) begin
+      mismatches++;
+      fail($sformatf("spare burst %h:%s", address, burst_difference(dram.read(address), model.image.read(address))));
+    end
+  end
+  for (int g = 0; g < 4; g++) begin
+    logic [24:0] line = line_of(row_address(spare, 5'(8 * g)));
+    if (dram.read(check_address(CHECK_BASE_VALUE, line)) !== model.carve_out_line(line)) begin
+      mismatches++;
+      fail($sformatf("spare check line %h:%s", line, burst_difference(dram.read(check_address(CHECK_BASE_VALUE, line)),
+                                                                       model.carve_out_line(line))));
+    end
+  end
+  $display("%0t spare row %h: 32 bursts and 4 check lines compared, %0d mismatches", $time, spare, mismatches);
+  compare_dram();
+
+  check_table_set(set_of_row(row));
+  check_register(REG_NEXT_SPARE);
+  read_register(REG_REFUSED_ROW, value);
+  model.refused_row = value[25:0];
+  check_log(0, 1);
+  check_irq();
+  clear_irq(7'h7F);
+  model.irq_may = '0;
+endtask
+
+// fills and write-backs of the check lines of each group of eight bursts, as the PHY saw them
+task automatic report_copy_lines(row_t row, row_t spare, int fillers [$], int filler_group [$]);
+  for (int g = 0; g < 4; g++) begin
+    addr_t row_line = check_address(CHECK_BASE_VALUE, line_of(row_address(row, 5'(8 * g))));
+    addr_t spare_line = check_address(CHECK_BASE_VALUE, line_of(row_address(spare, 5'(8 * g))));
+    int copy_read = first_command(0, row_address(row, 5'(8 * g)));
+    int row_fill = first_command(0, row_line);
+    int spare_fill = first_command(0, spare_line);
+    int last_fill = (row_fill > spare_fill) ? row_fill : spare_fill;
+    int write_backs [$];
+    string text = "";
+    if (copy_read < 0 || row_fill < 0 || spare_fill < 0) begin
+      fail($sformatf("group %0d of row %h: copy read %0d, row line fill %0d, spare line fill %0d", g, row, copy_read,
+                     row_fill, spare_fill));
+      continue;
+    end
+    foreach (command_history[i]) begin
+      if (i >= last_fill || !command_history[i].write) continue;
+      foreach (fillers[f])
+        if (filler_group[f] == g && command_history[i].address == check_address(CHECK_BASE_VALUE, 25'(fillers[f])))
+          write_backs.push_back(i);
+    end
+    foreach (write_backs[w]) begin
+      command item = command_history[write_backs[w]];
+      text = {text, $sformatf(" write-back at %0d (data taken %0d cycles later),", cycles_from(copy_read, item.issued_at),
+                              $rtoi((item.data_at - item.issued_at) / period_ns + 0.5))};
+    end
+    $display("%0t group %0d of row %h, cycles from its copy read:%s spare line filled at %0d, row line at %0d",
+             $time, g, row, text, cycles_from(copy_read, command_history[spare_fill].issued_at),
+             cycles_from(copy_read, command_history[row_fill].issued_at));
+    // the copy's first burst looks both lines up before any scheduler request does
+    if (g == 0 && write_backs.size() < 2)
+      fail($sformatf("the first copy burst of row %h missed behind %0d dirty lines, expected two", row,
+                     write_backs.size()));
+  end
+endtask
+
+function automatic int cycles_from(int reference, realtime moment);
+  return $rtoi((moment - command_history[reference].issued_at) / period_ns + 0.5);
+endfunction
