@@ -12,16 +12,17 @@ set_propagated_clock [all_clocks]
 
 # Slew and capacitance are repaired with a margin of 20%, because on the
 # routed wires of run route-3 the scan_en tree and the clock-gate enables
-# came out up to 17% over the limit that they had met here. Nets are also
-# cut at 40 um. In run route-5 a BUFx3 drove 32 loads up to 48 um away
-# (net9314), met this repair and came out 9% over the slew limit once
-# routed.
+# came out up to 17% over the limit that they had met here. Long nets are
+# bounded by the flow constraints' fanout limit alone. Cutting every wire at
+# 40 um as well had repair_design buffer one net in three, slower with every
+# round: after 50 minutes it had added 3,384 buffers (2.2% of the area) and
+# had half of the nets still to go (run route-6, stopped).
 # The clock gates stay free here: marked, they stopped repair_design from
 # buffering the scan_en net up to their test enables (RSZ-3006, run route-6).
 estimate_parasitics -global_routing
 source $::env(IECC_FLOW_DIR)/clock_network.tcl
 clock_network_dont_touch 1 0
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 40 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 global_route -start_incremental
 detailed_placement
