@@ -4,7 +4,7 @@
 ci: ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci_function > $(BUILD)/ci_function.log 2>&1; \
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci_function > $(BUILD)/ci_function.log 2>&1; \
 	  status=$$?; cat $(BUILD)/ci_function.log; exit $$status
 
 # the early sign-off and the floorplan checks read the placed database side by side
