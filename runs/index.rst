@@ -157,3 +157,12 @@ corners and the flow's constraints, as their records say.
      - 42,445 after the first pass (router)
      - not measured
      - `eco-2 <eco-2/record.rst>`__
+   * - route-6
+     - GDS, whole sign-off, from an empty build folder
+     - +7.4 (flow constraints); +6.9 at sign-off
+     - 0 (flow constraints); 0 at sign-off
+     - -1.7 (flow, FF); -1.65 at sign-off, FF, one endpoint
+     - 0
+     - 0 (router), DRC check of sign-off passed
+     - 15,186
+     - `route-6 <route-6/record.rst>`__
