@@ -326,6 +326,8 @@ moderate findings with a failing case on a routed or placed database.
        margin on global-route parasitics and missed it by 9% once routed
        (net9314, run route-5).
      - moderate
-     - Repair splits nets over 24 loads and cuts wires at 40 um before
-       detailed routing.
+     - Repair splits every net over 24 loads while cells can still move
+       (the fanout limit of the flow's constraints). A bound of 40 um on
+       wires as well took the repair after global routing past 50 minutes
+       with 3,384 buffers and was dropped.
      - sign-off's electrical check of run route-6

@@ -9,8 +9,8 @@ a core reset that also resets the scheduler and the PHY-side port, and both
 supply rails at the contacts listed below.
 
 Where no other run is named, the figures in these notes come from run
-route-5, the latest routed layout, which is not signed off. The release run
-gives the final figures.
+route-6, the latest routed layout, which is not signed off (its record in
+``runs/`` gives the misses). The release run gives the final figures.
 
 Outline and orientation
 -----------------------
@@ -78,7 +78,7 @@ on the west and east edges and west to east on the north edge, the west
 edge in the abutting neighbour's order. The placement script reads that
 file, and the same file is the source of any full pin list, which is
 generated from it and committed with its generator rather than typed. The
-positions below are those of the abstract of run route-5.
+positions below are those of the abstract of run route-6.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +265,10 @@ pass without any delay from the block. The paths from ``rst_n`` and
 period and have no hold check, because both resets are asserted
 asynchronously and released through synchronizers.
 
-In run route-5 the block missed its inside share at SS by up to 43.6 ps on
-43 endpoints, all of them clock-gate enables, the worst reached from
-``sch_rdata_ready``. No clock-gate enable now depends on an input port in
-the same cycle (specification, section Clocking), and the release run gives
-the final slacks.
+In run route-6 the block met its inside shares in both modes at every
+corner, with +6.9 ps of setup slack at SS as the worst. No clock-gate enable
+depends on an input port in the same cycle (specification, section
+Clocking).
 
 Clocks and resets
 -----------------
@@ -299,7 +298,7 @@ The port budgets count from the edge at the port registers, which is the
 edge at the ``clk`` pin delayed by the block's insertion delay. For the
 neighbour to keep its whole budget, the SoC's clock must reach the
 neighbour's registers that much later than the block's ``clk`` pin. The
-arrivals of run route-5 at the slow corner, on extracted parasitics, are as
+arrivals of run route-6 at the slow corner, on extracted parasitics, are as
 follows.
 
 .. list-table::
@@ -314,29 +313,29 @@ follows.
      - spread (ps)
    * - scheduler port registers
      - 618
-     - 315.0
-     - 356.3
-     - 421.4
-     - 65.1
+     - 369.7
+     - 390.5
+     - 450.3
+     - 59.8
    * - PHY-side port registers
      - 609
-     - 329.4
-     - 361.6
-     - 409.5
-     - 47.9
+     - 371.0
+     - 389.2
+     - 450.6
+     - 61.4
    * - all registers, SRAM clock pins included (estimate)
      - 21,611
-     - 265.3
-     - 370.8
-     - 461.0
-     - 105.4
+     - 292.0
+     - 396.8
+     - 450.9
+     - 104.8
 
-The port registers lie up to 69.0 ps from their mean at SS in sign-off of
-the same run, against the 30 ps that the inside shares allow, and the timing
-ECO that is to move them has not yet run to its end. The row with the SRAM
-clock pins is an estimate, because the macros' pin loads come from their
-typical-only views. The run record gives no insertion delay for
-``reg_clk``. The final figures come from the release run, whose Liberty
+Four ungated port registers lie 60 ps after the mean, and every other port
+register within 31 ps of it, against the 30 ps that the inside shares
+allow. Sign-off of the same run measures 52.9 ps from the mean at SS. The
+row with the SRAM clock pins is an estimate, because the macros' pin loads
+come from their typical-only views. The ``reg_clk`` registers are clocked
+between 130.5 and 141.4 ps after the ``reg_clk`` pin at SS (mean 139.1 ps). The final figures come from the release run, whose Liberty
 views the SoC reads for its own timing of the boundary.
 
 Resets
@@ -442,11 +441,9 @@ then ignored. Every chain ends on the register behind a control output
 (``sch_req_ready``, ``sch_wdata_ready``, ``sch_rdata_valid``,
 ``phy_cmd_valid``, ``phy_wdata_valid``, ``phy_rdata_ready``, a bit of
 ``sch_rdata_error``, ``reg_ack``, ``reg_error`` or ``reg_irq``), so every
-``scan_out`` is known after either reset. In run route-5 chain 0 still ended
-on a flop that loads data from the indirection macros, and ``scan_out[0]``
-was unknown at times after reset. The flow has placed chain ends by the rule
-above since then, and the four-state simulation of the release run checks
-it.
+``scan_out`` is known after either reset. The four-state simulation of the
+routed netlist of run route-6 found every control output and every
+``scan_out`` known after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +482,10 @@ it.
      -
 
 The scan budgets count from the mean arrival at the port registers and
-assume the drivers and loads of Port budgets. In run route-5 hold in the
-shift mode missed by 17.6, 19.9 and 21.3 ps at SS, TT and FF on 3, 3 and 22
-endpoints, all on paths from the scan inputs into the first flop of a
-chain.
+assume the drivers and loads of Port budgets. In run route-6 the paths
+from the scan inputs met hold at every corner. One path inside the block
+missed hold at FF by 1.65 ps in both modes (into a scan input pin, whose
+hold is checked whatever the mode).
 
 Supply
 ------
@@ -574,16 +571,16 @@ corner, about 197 mA a rail (run ir-2).
      - of 0.7 V
      - left to the SoC
    * - ``VDD``
-     - 7.13 mV
-     - 1.02%
-     - 13.87 mV
+     - 6.77 mV
+     - 0.97%
+     - 14.23 mV
    * - ``VSS``
-     - 6.98 mV
-     - 1.00%
-     - 14.02 mV
+     - 6.63 mV
+     - 0.95%
+     - 14.37 mV
 
 These figures come from sign-off's ir check of the routed layout of run
-route-5, at TT with 68.7 mW from the activity of the bench's workload run
+route-6, at TT with 69.9 mW from the activity of the bench's workload run
 and the supply fed at the die-edge contacts. They are estimates, because the SRAMs have
 typical-only views and are taken at their estimated power of 2.0 mW for a
 64x256 or 256x64 macro and 0.4 mW for a 64x28 macro on top of their Liberty
@@ -638,9 +635,9 @@ carry both signal routing and the supply grid.
      - 30%
 
 The M6 and M7 pairs leave 7 of every 28 tracks to signals. Global routing of
-run route-5 used 19.4% of what remains on M6 and 10.8% on M7, without
+run route-6 used 19.5% of what remains on M6 and 12.2% on M7, without
 overflow. Nothing is drawn above M7. The layer check of the routed GDS of
-run route-5 found zero shapes on M8, M9, V7 and V8 in every cell. The three
+run route-6 found zero shapes on M8, M9, V7 and V8 in every cell. The three
 SRAM masters are empty cells in that GDS, so the check covers the block's own
 shapes, and the masters' abstracts use M1 to M4 only.
 
@@ -648,12 +645,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed database into
-``build/handoff`` before sign-off. ``make handoff-reports HANDOFF_RUN=RUN``
+``build/handoff`` before sign-off. ``make handoff-reports HANDOFF_RUN=route-6``
 adds the reports once ``make signoff`` and the own checks have run on the
 same database. It stops when a report cannot be made: an input is missing,
 the routed database or GDS differs from the files whose digests sign-off
 recorded, or the layer check is older than the GDS or did not pass. Every
-file below comes from the routed database of run RUN.
+file below comes from the routed database of run route-6.
 
 .. list-table::
    :header-rows: 1
@@ -666,58 +663,58 @@ file below comes from the routed database of run RUN.
    * - ``iecc.gds``
      - routed layout on M1 to M7; the three SRAM masters are empty cells
      - all
-     - ``make handoff``, run RUN
+     - ``make handoff``, run route-6
    * - ``check_gds_layers.log``
      - the layer check of that GDS, with zero shapes on M8, M9, V7 and V8
      - all
-     - ``make check-gds-layers``, run RUN
+     - ``make check-gds-layers``, run route-6
    * - ``iecc.lef``
      - abstract with the signal pins in the pin order, ``VDD`` and ``VSS``
        at every strap end listed under Supply, and an obstruction over the
        whole die on M1 to M7
      - all
-     - ``make handoff``, run RUN
+     - ``make handoff``, run route-6
    * - ``iecc_slow.lib``, ``iecc_fast.lib``
      - timing model of the block, each written in a session of its own
      - ``func``, SS and FF
-     - ``make handoff``, run RUN
+     - ``make handoff``, run route-6
    * - ``iecc.v``
      - netlist of the routed database, without fill and tap cells
      - all
-     - ``make handoff``, run RUN
+     - ``make handoff``, run route-6
    * - ``iecc.spef``
      - parasitics extracted by the flow, with which the Liberty views were
        written
      - all
-     - ``make handoff``, run RUN
+     - ``make handoff``, run route-6
    * - ``iecc_SS.spef``, ``iecc_TT.spef``, ``iecc_FF.spef``
      - parasitics extracted by sign-off for the corner
      - SS, TT, FF
-     - ``make signoff``, run RUN
+     - ``make signoff``, run route-6
    * - ``iecc_func.sdc``, ``iecc_shift.sdc``
      - constraints of the mode as the timer holds them after the clock tree,
        with the port delays counted from the mean clock arrival
      - ``func``, ``shift``
-     - ``make handoff``, run RUN
+     - ``make handoff``, run route-6
    * - ``timing/MODE_CORNER_setup.rpt``, ``timing/MODE_CORNER_hold.rpt``
      - sign-off's worst setup and hold paths
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make signoff``, run RUN
+     - ``make signoff``, run route-6
    * - ``timing/ports_MODE_CORNER.rpt``
      - worst setup and hold path into and out of each port group
        (scheduler, PHY-side port, register port, scan)
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make handoff-reports``, run RUN
+     - ``make handoff-reports``, run route-6
    * - ``ir/ir_drop.rpt``
      - worst static drop of each rail and the instances with the largest
        drop, in mV and in percent of 0.7 V
      - TT
-     - ``make handoff-reports``, run RUN
+     - ``make handoff-reports``, run route-6
    * - ``ir/ir_drop.png``
      - worst drop of each rail in 2 um bins over the die, with a colour
        scale in mV
      - TT
-     - ``make handoff-reports``, run RUN
+     - ``make handoff-reports``, run route-6
 
 The kit has one set of extraction rules, so the three sign-off SPEF files
 hold the same parasitics. The port reports are made in OpenROAD from the

@@ -10,63 +10,59 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-5/layout.png" width="175" alt="routed layout of run route-5">
+<img src="runs/route-6/layout.png" width="175" alt="routed layout of run route-6">
 
-The block is **not signed off**. The table below gives the specification's
-targets against the latest measured figures, and `signoff/pending` lists
-every open item.
+The block is **not signed off**. Run route-6, one `make signoff` from a fresh
+clone of commit d4613ab with an empty build folder, gave SIGNOFF FAIL with 24
+checks passed. The table gives the specification's targets against that
+run, and `signoff/pending` lists every open item with its cause.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -43.6 ps in `func`, 43 of 45,358 endpoints, all clock-gate enables (sign-off of the routed layout, no timing ECO) | run route-5 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-5 |
-| hold at SS and FF | slack >= 0 | `func`: +2.8 ps at SS, -7.1 ps at FF on 17 endpoints; `shift`: -17.6 ps at SS and -21.3 ps at FF from the scan inputs | run route-5 |
-| port registers | within 30 ps of their mean clock arrival | 69.0 ps at SS, 38 of 1,233 port registers over sign-off's bar of 45.5 ps | run route-5 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-5, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-5, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-5, bench run latency |
-| SLVT share | at most 32% of cells | 6.1% (5,469 of 89,221 cells) | run route-5 |
-| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um, set at 52% from the synthesis of the 32-line RTL; runs up to place-8 used 139.1 x 276.2 um from the first synthesis | flow configuration, run place-8 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run place-8 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-5 |
-| static IR drop | at most 3% (21 mV) per rail | 7.1 mV VDD (1.02%), 7.0 mV VSS (1.00%) at TT, 68.7 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-5 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-5 |
-| size | about 50,000 placed cells | 71,951 cells besides buffers and ties in sign-off's count; 77,981 after synthesis, `CHECK_LINES` 32 | run route-5 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +6.9 ps in `func`; met in both modes at every corner | run route-6 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-6 |
+| hold at SS and FF | slack >= 0 | +12.1 ps at SS; -1.65 ps at FF on one endpoint in both modes (into a scan input pin) | run route-6 |
+| port registers | within 30 ps of their mean clock arrival | 52.9 ps at SS in sign-off (4 of 1,226 over its bar of 45.5 ps); 60.7 ps in the own clock report, every other port register within 31 ps | run route-6 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-6, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-6, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-6, bench run latency |
+| SLVT share | at most 32% of cells | 5.5% (5,023 of 92,039 cells) | run route-6 |
+| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-6 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-6 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-6 |
+| static IR drop | at most 3% (21 mV) per rail | 6.8 mV VDD (0.97%), 6.6 mV VSS (0.95%) at TT, 69.9 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-6 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-6 |
+| size | about 50,000 placed cells | 92,039 placed cells in sign-off's count, 78,844 after synthesis, `CHECK_LINES` 32 | run route-6 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-`make signoff` ran the flow to GDS, the hand-off views, the whole sign-off
-and the own checks in one command for run route-5 (4 hours on this machine)
-and gave SIGNOFF FAIL with 26 checks passed. The flow was redone from
-placement on, because synthesis and floorplan in the build folder were
-current for their inputs, so no single command has yet run from an empty
-build folder to the end. Lock, placement, size,
-structure, design, crossings, equivalence with the synthesized netlist,
-bench (15 of 15 runs), coverage (99.3% of lines, 98.3% of branches), grid,
-LVS, parasitics, corners, power, the proof against the RTL, IR drop, macros,
-exceptions, constrained, sdc, gate-level bench, DRC, routing, mutants, goals
-and faults passed. Slack and clocks are open (setup on clock-gate enables,
-hold at FF and on the scan inputs, port-register skew), and electrical
-failed on 12 pins of one net whose routed slew came out over the limit,
-although it had met it with a 20% margin on global-route parasitics. All
-three are in `signoff/pending` with their figures and causes, as are the two
-mutants that survive the bench because they change no port. The proof
-against the RTL rests on random simulation for 111 of 66,372
-compare points (syndrome bits of the decoders). DRC ran on 76 of the die's
-378 windows, which the command draws. `runs/signoff.csv` holds that run's
-figures, as `signoff run --record` wrote them.
+What is closed in run route-6: setup in every mode and corner, the slew and
+capacitance limits, the four-state check, and lock, placement, size,
+structure, design, crossings, equivalence, bench (16 of 16 runs), coverage
+(99.5% of lines, 98.8% of branches), grid, LVS, parasitics, corners, power,
+the proof against the RTL, IR drop, macros, exceptions, constrained, sdc,
+DRC, routing, mutants, goals and faults. DRC ran on 76 of the die's 378
+windows, which the command draws. The proof against the RTL rests on random
+simulation for 130 of 66,372 compare points (syndrome bits of the decoders). The project's own
+checks passed on the same netlist and GDS, and each failed on its fault
+copies: no shapes on M8, M9, V7 or V8, the Vt mix, the four-state
+simulation through both resets, and the shift through all eight chains.
 
-The project's own checks on the same netlist and GDS: no shapes on M8, M9,
-V7 or V8, the Vt mix and the shift through all eight scan chains passed, and
-each failed on its fault copies; the four-state simulation failed on
-`scan_out[0]` (`signoff/pending`). The timing ECO (`make eco`) has not yet
-run to its end, so sign-off and the hand-off views read the flow's routed
-database. The run records in `runs/` give the flow figures and the reports
-behind them. The block is about 1.8 times the planned size, mostly in the
-read tracker and the check-byte cache's control, the hold buffers and the
-clock tree.
+What is open: one hold path at FF (1.65 ps), four port registers and one
+clock pin's slew (sign-off's clocks check), the specification's 30 ps
+port-register spread, and the gate-level bench, where the routed netlist
+hangs in the run `copy_writebacks` that the RTL and the synthesized netlist
+pass. The electrical check failed only on its pending row, which had nothing
+left under it and has been removed. Two mutants survive the bench because
+they change no port. The timing ECO (`make eco`) is a separate target; it has
+not yet been run through sign-off, so sign-off and the hand-off views read
+the flow's routed database. `runs/signoff.csv` holds the figures of run
+route-6 as `signoff run --record` wrote them, and `runs/route-6/record.rst`
+gives the reports behind them. The block is about 1.8 times the planned
+size, mostly in the read tracker and the check-byte cache's control, the
+hold buffers and the clock tree.
 
 ## Layout of the repository
 
@@ -98,7 +94,10 @@ The test command, which CI runs at every landing:
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
-the floorplan check with its fault copies.
+the floorplan check with its fault copies. The function checks and the flow
+run side by side. `.ci/run` on a fresh clone of commit 3b72379, with an empty
+HOME, passed in 12.1 minutes (mutants 502 s on six jobs), beside a flow run
+in synthesis and placement on up to eight threads.
 
 The whole sign-off, outside CI:
 
