@@ -35,7 +35,8 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -width 700 $::env(FLOW_IMAGE_PNG)
 
-# estimated congestion over the macros
+# estimated congestion over the macros, with its colour scale
+gui::set_heatmap RUDY ShowLegend 1
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Nets/*" visible false
