@@ -169,9 +169,14 @@ foreach pin [slow_clock_pins $clock_slew_limit] {
 }
 
 # slew and capacitance, then setup and hold, with the clock buffers kept
+# The parasitics are extracted from the routed wires, so slew and
+# capacitance are repaired without the margin that the estimates before
+# routing need. With a margin of 20% the repair buffered 18 nets that met
+# both limits, and the new nets, which have no parasitics in this session,
+# came out of routing with slews up to 698 ps and setup at -122 ps (run eco-3).
 source $::env(IECC_FLOW_DIR)/clock_network.tcl
 clock_network_dont_touch 1 0
-log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+log_cmd repair_design -slew_margin 0 -cap_margin 0 -verbose
 repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
 clock_network_dont_touch 0 0
 if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
