@@ -800,9 +800,17 @@ macro. The macro's 50 ps hold time on its data inputs is then met without
 buffers, and the read paths out of the macro start earlier. The paths into
 the macro lose as much time.
 
-Routing moves the arrivals again. On the routed layout of run route-4, a few
+Setup repair after the tree and after global routing leaves every buffer,
+inverter and clock gate of the clock network as the tree builder placed and
+sized it. When repair was free to swap them, it moved the clock of the request
+pipeline's cycle-1 gate 37 ps earlier and spread the port registers from 28
+to 61 ps around their mean. With the network kept, the port registers of run
+route-6 spread by 31.8 ps on the scheduler side and 22.5 ps on the PHY side
+after the tree.
+
+Routing moves the arrivals again. On the routed layout of run route-6, four
 ungated port registers at the end of the register tree's longest branch came
-up to 47.5 ps after the mean. The timing ECO is written to move every ungated
+60 ps after the mean, and every other port register lay within 31 ps of it. The timing ECO is written to move every ungated
 port register that lies more than 25 ps from the mean, on the extracted
 parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
 of the mean, at most three registers a leaf. A gated port register stays
@@ -1026,8 +1034,13 @@ The last setup, hold and slew misses are fixed on the routed database by a
 scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
 the flow's constraints and the parasitics that the flow's final report
 extracted, moves port registers and leaf buffers as stated in Clocking, and
-repairs slew and capacitance with a margin of 20%, setup with at most 100
-moves on the worst endpoint, and hold with a margin of 10 ps. Only new,
+repairs slew and capacitance without margin, setup with at most 100 moves on
+the worst endpoint, and hold with a margin of 10 ps. The parasitics are those
+of the routed wires, so the 20% slew margin of the flow's estimates does not
+apply. Nets that the repair creates have no parasitics in its session, so a
+buffer that it adds is judged without its wire. With the margin, 18 nets
+that met both limits were buffered and came out of routing with slews up to
+698 ps and setup at -122 ps (run eco-3). Only new,
 resized and moved cells are legalized, and every other cell stays where it
 is. The nets of those cells, every net that gained or lost a pin and every
 net that the repair's incremental global routing touched then lose their
@@ -1046,12 +1059,10 @@ that pin (DRT-1231). The stage fails on any router violation, antenna
 violation or unrouted net. The flow's last stage then writes the final
 database, netlist, parasitics and GDS of the variant.
 
-The stage has not yet run to its end. On run route-5 its repair brought
-setup at SS from -42.3 to -15.1 ps and hold from -34.0 to +10.0 ps on the
-parasitics that the resizer sees, and the first pass of its detailed routing
-ended with 42,445 violations, against 71,586 in the flow's own first pass
-(run eco-2). Sign-off and the hand-off views therefore read the flow's
-routed database.
+The stage first ran to its end on run route-6 (run eco-3): 238 hold
+buffers, four port registers moved and 4,703 nets routed in 15 passes to
+zero violations in 67 minutes on 5 threads. Sign-off and the hand-off views
+read the flow's routed database until an ECO result has passed sign-off.
 
 Verification
 ------------

@@ -166,3 +166,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router), DRC check of sign-off passed
      - 15,186
      - `route-6 <route-6/record.rst>`__
+   * - eco-3
+     - timing ECO on route-6, routed to GDS, not signed off
+     - -122.2 (flow constraints, extracted)
+     - -0.59 (flow constraints, extracted)
+     - +7.2 (flow constraints, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - `eco-3 <eco-3/record.rst>`__
