@@ -32,3 +32,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	$(ECO_ORFS) do-6_report do-gds
 	$(foreach corner,slow fast,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_clock_report.tcl \
 	  FLOW_CLOCK_ODB=6_final.odb FLOW_CLOCK_SDC=6_final.sdc FLOW_CLOCK_CORNER=$(corner) RUN_LOG_NAME_STEM=6_final_clock_$(corner) &&) true
+
+# The ECO's own sign-off: the limits and settings of the design, with the
+# flow's routed database as the frozen start.
+ECO_SIGNOFF := signoff run signoff/iecc_eco.toml
+
+.PHONY: eco-signoff
+eco-signoff:
+	$(ECO_SIGNOFF) -j 10 --record --out $(BUILD)/signoff/iecc_eco > $(BUILD)/signoff_eco.log 2>&1; \
+	  status=$$?; tail -n 60 $(BUILD)/signoff_eco.log; exit $$status

@@ -1,5 +1,5 @@
 # openroad -no_init -exit scripts/supply_sources.tcl, with SUPPLY_ODB and
-# SUPPLY_TOML set: writes the [power] table of signoff/iecc.toml, one feed
+# SUPPLY_TOML set: writes the [power] table of signoff/iecc_design.toml, one feed
 # point on each supply pin. pdngen makes a supply pin wherever a strap
 # reaches the die edge, so the points are exactly where SoC metal can meet
 # the grid.
