@@ -175,3 +175,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router)
      - not measured
      - `eco-3 <eco-3/record.rst>`__
+   * - eco-4
+     - timing ECO on route-6 without slew margin, routed to GDS, ECO's own sign-off
+     - +4.2 (flow constraints, extracted); +7.0 at sign-off
+     - 0 (flow constraints); 0 at sign-off
+     - +8.1 (flow constraints, FF); +8.1 at sign-off, FF
+     - 0
+     - 0 (router), DRC check of sign-off passed
+     - 15,210
+     - `eco-4 <eco-4/record.rst>`__

@@ -15,3 +15,19 @@ iecc,setup_slack_ns,0.006886
 iecc,synth_cells,78844
 iecc,timed_endpoints,91982
 iecc,wire_length_um,807663
+iecc_eco,bench_read_gbps,35.204
+iecc_eco,bench_remap_latency_cycles,5
+iecc_eco,bench_write_gbps,35.204
+iecc_eco,cell_area_um2,15209.7
+iecc_eco,core_area_um2,35149.6
+iecc_eco,die_area_um2,36013.3
+iecc_eco,excepted_endpoints,9256
+iecc_eco,exceptions,14
+iecc_eco,hold_slack_ns,0.008058
+iecc_eco,max_delays_ns,0.909
+iecc_eco,period_ns,0.909
+iecc_eco,power_mw,69.9344
+iecc_eco,setup_slack_ns,0.006963
+iecc_eco,synth_cells,78844
+iecc_eco,timed_endpoints,91982
+iecc_eco,wire_length_um,808066
