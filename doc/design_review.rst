@@ -331,3 +331,21 @@ moderate findings with a failing case on a routed or placed database.
        wires as well took the repair after global routing past 50 minutes
        with 3,384 buffers and was dropped.
      - sign-off's electrical check of run route-6
+   * - C6
+     - The timing ECO repaired slew with the 20% margin of the flow's
+       estimates on parasitics extracted from the routed wires. It buffered
+       18 nets that met both limits, the new nets had no parasitics in its
+       session, and after routing they carried slews up to 698 ps and setup
+       fell from +7.4 to -122.2 ps (run eco-3).
+     - serious
+     - The ECO repairs slew and capacitance without margin (Specification,
+       Timing ECO).
+     - run eco-4
+   * - C7
+     - The routed netlist of run route-6 hangs in the gate-level bench run
+       ``copy_writebacks`` from every start, while the RTL and the
+       synthesized netlist pass it, and every run takes more cycles on the
+       routed netlist than on the synthesized one.
+     - serious
+     - none yet: the cause is not found (``signoff/pending``)
+     - sign-off's gate-level bench

@@ -1059,10 +1059,15 @@ that pin (DRT-1231). The stage fails on any router violation, antenna
 violation or unrouted net. The flow's last stage then writes the final
 database, netlist, parasitics and GDS of the variant.
 
-The stage first ran to its end on run route-6 (run eco-3): 238 hold
-buffers, four port registers moved and 4,703 nets routed in 15 passes to
-zero violations in 67 minutes on 5 threads. Sign-off and the hand-off views
-read the flow's routed database until an ECO result has passed sign-off.
+The stage first ran to its end on run route-6 (run eco-3). Without the
+slew margin (run eco-4) it added 109 hold buffers, moved four port registers
+and two leaf buffers, and routed 4,660 nets to zero violations in 17 passes.
+Its own sign-off (``make eco-signoff``, which freezes ports, logic, pins, pin
+order and outline against the flow's routed database) then passed every
+check but the gate-level bench, with hold at +8.1 ps, the port registers
+39.3 ps from their mean and setup at +7.0 ps. ``make signoff`` does not yet
+run the stage, so sign-off of the design and the hand-off views read the
+flow's routed database.
 
 Verification
 ------------

@@ -21,8 +21,8 @@ run, and `signoff/pending` lists every open item with its cause.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +6.9 ps in `func`; met in both modes at every corner | run route-6 |
 | register-port clock | 5.0 ns, asynchronous | met | run route-6 |
-| hold at SS and FF | slack >= 0 | +12.1 ps at SS; -1.65 ps at FF on one endpoint in both modes (into a scan input pin) | run route-6 |
-| port registers | within 30 ps of their mean clock arrival | 52.9 ps at SS in sign-off (4 of 1,226 over its bar of 45.5 ps); 60.7 ps in the own clock report, every other port register within 31 ps | run route-6 |
+| hold at SS and FF | slack >= 0 | +12.1 ps at SS; -1.65 ps at FF on one endpoint in both modes (into a scan input pin); +8.1 ps at FF after the timing ECO | runs route-6, eco-4 |
+| port registers | within 30 ps of their mean clock arrival | 52.9 ps at SS in sign-off (4 of 1,226 over its bar of 45.5 ps) and 60.7 ps in the own clock report; after the timing ECO 39.3 ps in sign-off and 48.5 ps in the own clock report | runs route-6, eco-4 |
 | read throughput | 35.2 GB/s | 35.204 GB/s | run route-6, bench run workload |
 | write throughput | 35.2 GB/s | 35.204 GB/s | run route-6, bench run workload |
 | request to remapped command | at most 5 cycles | 5 cycles | run route-6, bench run latency |
@@ -50,17 +50,23 @@ checks passed on the same netlist and GDS, and each failed on its fault
 copies: no shapes on M8, M9, V7 or V8, the Vt mix, the four-state
 simulation through both resets, and the shift through all eight chains.
 
-What is open: one hold path at FF (1.65 ps), four port registers and one
-clock pin's slew (sign-off's clocks check), the specification's 30 ps
-port-register spread, and the gate-level bench, where the routed netlist
-hangs in the run `copy_writebacks` that the RTL and the synthesized netlist
-pass. The electrical check failed only on its pending row, which had nothing
-left under it and has been removed. Two mutants survive the bench because
-they change no port. The timing ECO (`make eco`) is a separate target; it has
-not yet been run through sign-off, so sign-off and the hand-off views read
-the flow's routed database. `runs/signoff.csv` holds the figures of run
-route-6 as `signoff run --record` wrote them, and `runs/route-6/record.rst`
-gives the reports behind them. The block is about 1.8 times the planned
+What is open in run route-6: one hold path at FF (1.65 ps), four port
+registers and one clock pin's slew (sign-off's clocks check), the
+specification's 30 ps port-register spread, and the gate-level bench, where
+the routed netlist hangs in the run `copy_writebacks` that the RTL and the
+synthesized netlist pass. The electrical check failed only on its pending
+row, which had nothing left under it and has been removed. Two mutants
+survive the bench because they change no port.
+
+The timing ECO (`make eco`, run eco-4 on the database of run route-6) routed
+to zero violations, and its own sign-off (`make eco-signoff`) passed 28
+checks and failed only the gate-level bench, on the same hang: hold +8.1 ps,
+setup +7.0 ps, port registers 39.3 ps from their mean, clock slew 51.6 ps.
+It is the best routed database, but `make signoff` does not yet run the ECO,
+so sign-off of the design and the hand-off views read the flow's routed
+database. `runs/signoff.csv` holds the figures of both sign-offs as
+`signoff run --record` wrote them, and `runs/route-6/record.rst` and
+`runs/eco-4/record.rst` give the reports behind them. The block is about 1.8 times the planned
 size, mostly in the read tracker and the check-byte cache's control, the
 hold buffers and the clock tree.
 
@@ -121,7 +127,8 @@ Other targets:
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow up to a stage |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make size-table`, `make size-table-check` | writes the specification's size table from the synthesized netlist, or compares the committed one with it |
-| `make eco` | the timing ECO on the routed database, as the flow variant `eco`; it has not yet run to its end (`signoff/pending`), so nothing else reads its result |
+| `make eco` | the timing ECO on the routed database, as the flow variant `eco` |
+| `make eco-signoff` | sign-off of the ECO's result with `signoff/iecc_eco.toml`, which freezes ports, logic, pins, pin order and outline against the flow's routed database |
 | `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the routed database, in `build/handoff` |
 | `make handoff-reports HANDOFF_RUN=name` | after sign-off: the layer check, sign-off's SPEF and timing reports, the port groups' worst paths and the IR drop report and map, beside the views (integration notes, Hand-off views) |
 | `make signoff-checks` | the project's own sign-off checks on the routed results |
