@@ -15,7 +15,8 @@ in the SoC.
 The block is **not signed off**. Run route-6, one `make signoff` from a fresh
 clone of commit d4613ab with an empty build folder, gave SIGNOFF FAIL with 24
 checks passed. The table gives the specification's targets against that
-run, and `signoff/pending` lists every open item with its cause.
+run and, where the timing ECO of commit 25d9ebc changed them, against run
+eco-4. `signoff/pending` lists every open item with its cause.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -45,9 +46,9 @@ structure, design, crossings, equivalence, bench (16 of 16 runs), coverage
 the proof against the RTL, IR drop, macros, exceptions, constrained, sdc,
 DRC, routing, mutants, goals and faults. DRC ran on 76 of the die's 378
 windows, which the command draws. The proof against the RTL rests on random
-simulation for 130 of 66,372 compare points (syndrome bits of the decoders). The project's own
-checks passed on the same netlist and GDS, and each failed on its fault
-copies: no shapes on M8, M9, V7 or V8, the Vt mix, the four-state
+simulation for 130 of 66,372 compare points (syndrome bits of the
+decoders). The project's own checks passed on the same netlist and GDS,
+and each failed on its fault copies: no shapes on M8, M9, V7 or V8, the Vt mix, the four-state
 simulation through both resets, and the shift through all eight chains.
 
 What is open in run route-6: one hold path at FF (1.65 ps), four port
@@ -66,8 +67,8 @@ It is the best routed database, but `make signoff` does not yet run the ECO,
 so sign-off of the design and the hand-off views read the flow's routed
 database. `runs/signoff.csv` holds the figures of both sign-offs as
 `signoff run --record` wrote them, and `runs/route-6/record.rst` and
-`runs/eco-4/record.rst` give the reports behind them. The block is about 1.8 times the planned
-size, mostly in the read tracker and the check-byte cache's control, the
+`runs/eco-4/record.rst` give the reports behind them. The block is about
+1.8 times the planned size, mostly in the read tracker and the check-byte cache's control, the
 hold buffers and the clock tree.
 
 ## Layout of the repository
