@@ -48,8 +48,9 @@ DRC, routing, mutants, goals and faults. DRC ran on 76 of the die's 378
 windows, which the command draws. The proof against the RTL rests on random
 simulation for 130 of 66,372 compare points (syndrome bits of the
 decoders). The project's own checks passed on the same netlist and GDS,
-and each failed on its fault copies: no shapes on M8, M9, V7 or V8, the Vt mix, the four-state
-simulation through both resets, and the shift through all eight chains.
+and each failed on its fault copies: no shapes on M8, M9, V7 or V8, the Vt
+mix, the four-state simulation through both resets, and the shift through
+all eight chains.
 
 What is open in run route-6: one hold path at FF (1.65 ps), four port
 registers and one clock pin's slew (sign-off's clocks check), the
