@@ -344,8 +344,11 @@ moderate findings with a failing case on a routed or placed database.
    * - C7
      - The routed netlist of run route-6 hangs in the gate-level bench run
        ``copy_writebacks`` from every start, while the RTL and the
-       synthesized netlist pass it, and every run takes more cycles on the
-       routed netlist than on the synthesized one.
+       synthesized netlist pass it. In the RTL simulation the register
+       bridge takes ``reg_req`` at the same edge at which the bench drives
+       it, and the routed netlist one edge later, so the bench's timing
+       differs between the two.
      - serious
-     - none yet: the cause is not found (``signoff/pending``)
+     - none yet: whether the design deadlocks under the later timing or the
+       bench assumes the earlier one is not found (``signoff/pending``)
      - sign-off's gate-level bench

@@ -213,3 +213,37 @@ damaged copies: no shapes on M8, M9, V7 or V8; SLVT 5,023 of 92,039 cells
 simulation with every control output known after each reset (0 unknown
 samples). Chain 0 now ends on ``request_pipeline.ready``, the register
 behind ``sch_req_ready``.
+
+Gate-level hang
+---------------
+
+The hang was probed after the run, in a scratch folder, with the gate-level
+bench that sign-off compiles (its own command line, with one module added
+that prints signals each cycle). What was found:
+
+* The RTL passes ``copy_writebacks`` from 12 seeds and the synthesized
+  netlist from 9 starts. The routed netlist fails from every start, always at
+  6,824 ns.
+* The routed and synthesized netlists differ in logic only by two flops that
+  the flow removed as constant or unread (``read_tracker.fifo_head[3]``,
+  ``write_buffer.send_ptr[2]``). Equivalence and the proof against the RTL
+  passed.
+* Every run takes more ``clk`` cycles on the routed netlist (latency 2,005
+  against 1,802, reg_port 11,125 against 9,547). In the register bridge the
+  difference shows at the first access. In the RTL simulation
+  ``regs.request`` takes ``reg_req`` at the same ``reg_clk`` edge at which
+  the bench's register task drives it with a non-blocking assignment. In
+  the routed netlist it takes it one edge later, as hardware does::
+
+    RTL     cycle 37  req 1 request 1 sync 10 ... ack at cycle 53
+    routed  cycle 37  req 1 request 0 sync 00 ... request at cycle 42, ack at cycle 59
+
+* With every clock-gate latch of the routed netlist modelled as a flop on
+  the falling edge, the run hangs in the same way at the same time, so the
+  latches are not the cause.
+
+So the routed netlist runs the bench with a later timing of its
+task-driven inputs than the RTL simulation does. Whether the design
+deadlocks under that timing or the bench assumes the earlier one was not
+found. The miss is listed in ``signoff/pending`` and in the design review
+(C7).
