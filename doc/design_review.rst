@@ -349,6 +349,6 @@ moderate findings with a failing case on a routed or placed database.
        it, and the routed netlist one edge later, so the bench's timing
        differs between the two.
      - serious
-     - none yet: whether the design deadlocks under the later timing or the
-       bench assumes the earlier one is not found (``signoff/pending``)
+     - none yet: the cause is not found; a later register timing alone does
+       not make the RTL hang (``signoff/pending``)
      - sign-off's gate-level bench

@@ -242,8 +242,12 @@ that prints signals each cycle). What was found:
   the falling edge, the run hangs in the same way at the same time, so the
   latches are not the cause.
 
+* A scratch copy of the bench whose register task drives and samples 1 ns
+  after the ``reg_clk`` edge, or on the falling edge, still passes the run on
+  the RTL (3 seeds) and keeps the RTL's cycle counts (latency 1,803 cycles).
+
 So the routed netlist runs the bench with a later timing of its
-task-driven inputs than the RTL simulation does. Whether the design
-deadlocks under that timing or the bench assumes the earlier one was not
-found. The miss is listed in ``signoff/pending`` and in the design review
+task-driven register requests than the RTL simulation does, but that timing
+alone does not reproduce the longer runs or the hang in the RTL. The cause
+was not found. The miss is listed in ``signoff/pending`` and in the design review
 (C7).
