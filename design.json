@@ -57,7 +57,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=error_counts",
-      "+test=copy_writebacks"
+      "+test=copy_writebacks +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

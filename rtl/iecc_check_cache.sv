@@ -207,6 +207,7 @@ module iecc_check_cache #(
   logic [SETS-1:0] line_held [2];
   logic [SETS-1:0] line_pins_top [2];
   logic [SETS-1:0] line_pins_below_top [2];
+  logic [SETS-1:0] line_pin_alone [2];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -214,6 +215,7 @@ module iecc_check_cache #(
         line_held[w][s] = line_pending[w][s] | (read_pins[w][s] != 4'd0);
         line_pins_top[w][s] = read_pins[w][s] == 4'd15;
         line_pins_below_top[w][s] = read_pins[w][s] == 4'd14;
+        line_pin_alone[w][s] = !line_pending[w][s] & (read_pins[w][s] == 4'd1);
       end
     end
   end
@@ -262,6 +264,16 @@ module iecc_check_cache #(
         way_valid[w] = |(side_select[c] & line_valid[w]) | allocated;
         way_hit[w] = allocated ? (apply_tag == tag) : (|(side_select[c] & line_valid[w]) & (line_tag_seen == tag));
         way_pinned[w] = |(side_select[c] & line_held[w]) | entry_pin | applied;
+
+        // A late read still holds the pin of its first line, and a younger
+        // queued read may pin the other way of the spare line's set. Waiting
+        // for either would deadlock the queue, so the late read may evict a
+        // line that only its own pin holds. The pin moves to the new line.
+        if (c == 1 && side_read[c] && w[0] == lookup_old_word_id[8]
+            && side_set[c] == lookup_old_word_id[3 +: SET_BITS]
+            && |(side_select[c] & line_pin_alone[w]) && !entry_pin && !applied) begin
+          way_pinned[w] = 1'b0;
+        end
         pins_full[w] = |(side_select[c] & line_pins_top[w])
                        | (|(side_select[c] & line_pins_below_top[w]) & applied & apply_read);
       end
