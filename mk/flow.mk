@@ -95,22 +95,23 @@ final: route
 gds: final
 
 # Views for the SoC: GDS, abstract, Liberty, netlist, parasitics and the
-# constraints of both modes. Each Liberty view is written in a session with
+# constraints of both modes, from the timing ECO's result, which is the
+# design that sign-off reads. Each Liberty view is written in a session with
 # its own corner alone, fast first, because with both loaded the fast view
 # takes the slow clock-to-output and hides hold at the top.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LOGS ?= $(FLOW_LOGS)
+HANDOFF_LOGS ?= $(FLOW_WORK)/logs/asap7/iecc/eco
 
 .PHONY: handoff-views
 
-handoff: final
+handoff: eco
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	$(foreach view,fast:timing slow:timing slow:func slow:shift,$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_views.tcl \
+	$(foreach view,fast:timing slow:timing slow:func slow:shift,$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/flow_views.tcl \
 	  CORNERS=$(word 1,$(subst :, ,$(view))) IECC_VIEW=$(word 2,$(subst :, ,$(view))) IECC_HANDOFF=$(abspath $(HANDOFF)) \
 	  LOG_DIR=$(abspath $(HANDOFF_LOGS)) RUN_LOG_NAME_STEM=6_views_$(subst :,_,$(view)) &&) true
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/iecc.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/iecc.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/iecc.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/iecc.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/iecc.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/iecc.spef

@@ -38,6 +38,4 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 ECO_SIGNOFF := signoff run signoff/iecc_eco.toml
 
 .PHONY: eco-signoff
-eco-signoff:
-	$(ECO_SIGNOFF) -j 10 --record --out $(BUILD)/signoff/iecc_eco > $(BUILD)/signoff_eco.log 2>&1; \
-	  status=$$?; tail -n 60 $(BUILD)/signoff_eco.log; exit $$status
+eco-signoff: signoff-run-eco

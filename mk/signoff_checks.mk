@@ -1,6 +1,9 @@
-CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
-CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
-CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+# the timing ECO's result, which sign-off reads
+CHECK_FINAL ?= $(ECO_RESULTS)
+CHECK_GDS ?= $(CHECK_FINAL)/6_final.gds
+CHECK_ODB ?= $(CHECK_FINAL)/6_final.odb
+CHECK_NETLIST ?= $(CHECK_FINAL)/6_final.v
+CHECK_CLOCK_REPORTS ?= $(foreach corner,slow fast,$(subst /results/,/reports/,$(CHECK_FINAL))/6_final_clock_$(corner).rpt)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # run a check, keep its output in build/NAME.log and pass on its exit status
@@ -8,13 +11,14 @@ own_check = $(1) 2>&1 | tee $(BUILD)/$(2).log; exit $${PIPESTATUS[0]}
 
 .PHONY: signoff-checks signoff-checks-faults
 .PHONY: check-gds-layers check-gds-layers-faults check-vt-mix check-vt-mix-faults
-.PHONY: check-xstate check-xstate-faults check-scan check-scan-faults
+.PHONY: check-xstate check-xstate-faults check-scan check-scan-faults check-port-skew check-port-skew-faults
 
 # the targets of the specification that signoff does not measure
-signoff-checks: check-gds-layers check-vt-mix check-xstate check-scan
+signoff-checks: check-gds-layers check-vt-mix check-xstate check-scan check-port-skew
 
 # the same checks on damaged copies, each of which must fail
-signoff-checks-faults: check-gds-layers-faults check-vt-mix-faults check-xstate-faults check-scan-faults
+signoff-checks-faults: check-gds-layers-faults check-vt-mix-faults check-xstate-faults check-scan-faults \
+  check-port-skew-faults
 
 # no shapes on M8, M9, V7 or V8 in any cell of the routed GDS
 check-gds-layers: $(FLOW_PLATFORM).stamp
@@ -43,3 +47,11 @@ check-scan: $(FLOW_PLATFORM).stamp
 
 check-scan-faults: $(FLOW_PLATFORM).stamp
 	python3 tests/scan_faults.py --netlist $(CHECK_NETLIST) --work $(BUILD)/scan_faults
+
+# west edge port registers within 30 ps of their mean clock arrival, in the
+# clock reports of the routed design at both corners
+check-port-skew:
+	$(call own_check,python3 scripts/check_port_skew.py $(CHECK_CLOCK_REPORTS),check_port_skew)
+
+check-port-skew-faults:
+	python3 tests/port_skew_faults.py --report $(firstword $(CHECK_CLOCK_REPORTS)) --work $(BUILD)/port_skew_faults

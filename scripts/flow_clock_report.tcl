@@ -65,6 +65,8 @@ foreach clock [all_clocks] {
 
 source $::env(IECC_FLOW_DIR)/port_registers.tcl
 
+# the wide interfaces together, whose balance the port budgets assume
+set west {}
 foreach {group pattern} {scheduler sch_* phy phy_* register reg_* scan scan_*} {
   set by_clock {}
   foreach bterm [$block getBTerms] {
@@ -82,7 +84,13 @@ foreach {group pattern} {scheduler sch_* phy phy_* register reg_* scan scan_*} {
   }
   dict for {clock registers} $by_clock {
     puts $report [format "%-34s  %s" "$group port registers on $clock" [iecc_clock::spread [dict values $registers]]]
+    if {$group in {scheduler phy}} {
+      dict set west $clock [dict merge [expr {[dict exists $west $clock] ? [dict get $west $clock] : {}}] $registers]
+    }
   }
+}
+dict for {clock registers} $west {
+  puts $report [format "%-34s  %s" "west edge port registers on $clock" [iecc_clock::spread [dict values $registers]]]
 }
 
 # clock gates and macro clock pins

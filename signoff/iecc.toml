@@ -4,5 +4,5 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/iecc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/iecc/base/6_final.odb"
-gds = "build/flow/results/asap7/iecc/base/6_final.gds"
+odb = "build/flow/results/asap7/iecc/eco/6_final.odb"
+gds = "build/flow/results/asap7/iecc/eco/6_final.gds"
