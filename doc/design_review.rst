@@ -344,11 +344,17 @@ moderate findings with a failing case on a routed or placed database.
    * - C7
      - The routed netlist of run route-6 hangs in the gate-level bench run
        ``copy_writebacks`` from every start, while the RTL and the
-       synthesized netlist pass it. In the RTL simulation the register
-       bridge takes ``reg_req`` at the same edge at which the bench drives
-       it, and the routed netlist one edge later, so the bench's timing
-       differs between the two.
+       synthesized netlist pass it. The RTL hangs the same way on 12 of 200
+       seeds of that run. A read of a row under copy, below the copy
+       pointer, makes its late lookup of the spare's check line at the
+       queue head. The row's line and the spare's line share a set, the
+       read's own first pin holds one way and a younger queued read pins
+       the other, so the lookup waits for a pin that is released only after
+       the read has issued.
      - serious
-     - none yet: the cause is not found; a later register timing alone does
-       not make the RTL hang (``signoff/pending``)
-     - sign-off's gate-level bench
+     - A late read may take as its victim a way that only its own first pin
+       holds, and the pin moves to the spare's line (Specification, Ordering
+       rules).
+     - bench run ``copy_writebacks`` with seed 9, which hung before the fix
+       (200 of 200 seeds pass after it), the pipeline model, and
+       sign-off's gate-level bench of run route-7

@@ -484,7 +484,8 @@ write-backs back to back before both of its lines can be filled. In the first
 copy the row's and the spare's lines share their sets and the PHY takes no
 write data for 150 cycles as the copy starts, and in the second they map to
 different sets under steady back-pressure. The table gives the cycles at the
-PHY-side port for the first copy burst over seeds 1 to 3.
+PHY-side port for the first copy burst over seeds 1, 2, 3 and 9 (the seed
+that the bench runs), on the RTL with the late lookup's own-pin rule.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +506,7 @@ PHY-side port for the first copy burst over seeds 1 to 3.
      - 5 to 6
      - 9 to 14
      - 17 to 19
-     - 79 to 82
+     - 77 to 82
 
 Cycles are counted from the copy read of the burst. The second write-back
 follows as soon as the first has left the buffer, and the row line's fill
@@ -532,7 +533,9 @@ models found and the choices made in writing them.
    pending fill, queued updates or uncaptured reads. A pinned line is never
    chosen as a victim. A miss whose set has both ways pinned waits at
    cycle 1. Only requests past cycle 1 pin a line or hold a queue entry, so the
-   queue cannot wait on a line that waits on the queue.
+   queue cannot wait on a line that waits on the queue. The late lookup at
+   cycle 3 is the one lookup behind cycle 1, and the rule for its own pin
+   below keeps it from waiting on the queue.
 #. A dirty victim is read into the write-back buffer before any fill data is
    written into its way, and its write-back command is issued before the fill
    command. A miss on a line that is still in the write-back buffer, or whose
@@ -583,6 +586,15 @@ and the RTL implements them unless noted.
   cycle 3 with the physical address, and holds cycle 1 meanwhile, so a spare
   row's check bytes are kept in its own check line. A retired row's own line
   is filled once without being used.
+- A late read still holds the pin of the line that its cycle-1 compare
+  matched, and a younger read that passed cycle 1 before the hold can pin
+  the other way of the same set. When the spare's line maps to that set,
+  the late lookup would wait for a pin that goes only after the late read
+  has issued. The late read may therefore take as its victim a way whose
+  line is held by its own pin alone (one read pin, no pending fill, no
+  update entry), and its pin moves to the spare's line in that way. Before
+  this rule the bench run ``copy_writebacks`` deadlocked on 12 of 200 seeds
+  (seed 9 is one of them, and the bench runs it).
 - A scheduler write of a row under copy reserves two update entries (one for
   each row) and sends its beats twice, R first. A copy read of R.k waits while
   a write of R.k has passed its lookup without issuing its commands, and while
@@ -1124,7 +1136,8 @@ PHY does and checks the memory contents in all runs. A run is chosen with
      - scoreboard against the reference model
    * - ``copy_writebacks``
      - two row copies whose row and spare lines miss in sets with both ways
-       dirty, a slow PHY, reads and writes of the row during the copy
+       dirty, a slow PHY, reads and writes of the row during the copy, with
+       seed 9, whose traffic reaches the late lookup's own-pin case
      - reads, the spare row and every check line, one write-back of each
        dirty line ahead of its next fill
 
