@@ -253,9 +253,12 @@ module iecc_check_cache #(
         for (int s = 0; s < SETS; s++) begin
           line_tag_seen = line_tag_seen | ({TAG_BITS{side_select[c][s]}} & line_tag[w][s]);
         end
+        // A retargeted write's own entry moves to the spare's line with the
+        // lookup, so it does not hold the row's line against that lookup.
         entry_pin = 1'b0;
         for (int e = 0; e < ENTRIES; e++) begin
-          if (entry_valid[e] && entry_id[e][8] == w[0] && entry_id[e][3 +: SET_BITS] == side_set[c]) begin
+          if (entry_valid[e] && entry_id[e][8] == w[0] && entry_id[e][3 +: SET_BITS] == side_set[c]
+              && !(c == 1 && lookup_late_mode == MODE_RETARGET && lookup_old_entry == e[2:0])) begin
             entry_pin = 1'b1;
           end
         end
@@ -269,6 +272,7 @@ module iecc_check_cache #(
         // queued read may pin the other way of the spare line's set. Waiting
         // for either would deadlock the queue, so the late read may evict a
         // line that only its own pin holds. The pin moves to the new line.
+        // A retargeted write does the same through its entry, above.
         if (c == 1 && side_read[c] && w[0] == lookup_old_word_id[8]
             && side_set[c] == lookup_old_word_id[3 +: SET_BITS]
             && |(side_select[c] & line_pin_alone[w]) && !entry_pin && !applied) begin

@@ -273,14 +273,21 @@ module iecc_request_pipeline #(
   logic [8:0]  head_word_id_in;
   logic [2:0]  head_entry_in;
   logic        late_fire;
+  logic        twin_pending;
 
   // the cache has one lookup port; remapped requests in cycle 3 and copy entries take it first
   assign space = (2'(s2_valid) + q_count) <= 2'(QUEUE - 1);
   assign table_lookup_valid = s1_valid;
   assign table_lookup_set = s1_addr[10:5];
   assign copy_lookup = !head_late & copy_entry_valid;
-  assign s1_lookup = !head_late & !copy_entry_valid & !late_pending;
+  assign s1_lookup = !head_late & !copy_entry_valid & !late_pending & !twin_pending;
   assign s1_fire = s1_valid & s1_lookup & !table_steal & space & cache_lookup_ready;
+
+  // A write of the row under copy keeps the entry of its first line until its
+  // twin has one in the spare's line, so a younger read must not pin the
+  // other way of that set first. Cycle 1 stays idle behind every write at
+  // cycle 2 while a copy runs, since the match is known only after the compare.
+  assign twin_pending = s2_valid & s2_write & copy_active;
   assign copy_entry_fire = copy_lookup & cache_lookup_copy_ready;
 
   // the cache looks up all three addresses and takes the late one first, then the copy entry

@@ -805,6 +805,72 @@ task automatic test_retire();
     clear_irq(7'h7F);
   end
 
+  // A write of a retired row, then at once a read of another line in the set that the row's and the spare's
+  // check lines share. The write's late lookup of the spare's line finds the row's line held by the write's own
+  // update entry and the other way pinned by the read behind it.
+  begin
+    row_t loaded = 23'h00_0765;
+    logic [7:0] index = 8'hA5;
+    row_t spare = spare_row(SPARE_BASE_ROW, index);
+    int other = int'(line_of(row_address(loaded, 5'd0))) + 1024;
+    for (int k = 0; k < 8; k++) begin
+      preload_burst(row_address(loaded, 5'(k)), random_burst());
+      preload_burst(row_address(spare, 5'(k)), random_burst());
+      preload_burst(line_address(other, k), random_burst());
+    end
+    keep_history = 1;
+    command_history.delete();
+    write_register(REG_TABLE_INDEX, {24'd0, 2'd0, set_of_row(loaded)});
+    write_register(REG_TABLE_DATA, {4'd0, 1'b1, tag_of_row(loaded), index, STATE_RETIRED});
+
+    // the spare's line least recently used, the row's line evicted by the other line
+    read_burst(row_address(loaded, 5'd1));
+    wait_quiet();
+    read_burst(line_address(other, 2));
+    wait_quiet();
+
+    write_burst(row_address(loaded, 5'd3), random_burst());
+    read_burst(line_address(other, 4));
+    wait_quiet();
+    read_burst(row_address(loaded, 5'd3));
+    wait_quiet();
+    if (commands_to_row(loaded) != 0) fail("a command reached a row retired through TABLE_DATA");
+    keep_history = 0;
+    flush_cache();
+    compare_dram();
+    check_table_set(set_of_row(loaded));
+  end
+
+  // The same for a write of a row under copy, to a group of bursts that the copy has not reached: the write keeps
+  // the entry on the row's line until its twin has one in the spare's line, which is not cached yet.
+  begin
+    row_t copied = 23'h00_0779;
+    logic [7:0] index = 8'hA9;
+    int other = int'(line_of(row_address(copied, 5'd24))) + 1024;
+    for (int k = 0; k < 32; k++) preload_burst(row_address(copied, 5'(k)), random_burst());
+    for (int k = 0; k < 8; k++) preload_burst(line_address(other, k), random_burst());
+    read_burst(row_address(copied, 5'd24));
+    read_burst(line_address(other, 1));
+    wait_quiet();
+
+    write_register(REG_NEXT_SPARE, {24'd0, index});
+    phy_latency = 40;
+    write_register(REG_RETIRE_ROW, {9'd0, copied});
+    write_burst(row_address(copied, 5'd25), random_burst());
+    read_burst(line_address(other, 2));
+    wait_quiet(200);
+    phy_latency = 6;
+    for (int k = 24; k < 32; k++) read_burst(row_address(copied, 5'(k)));
+    wait_quiet();
+    flush_cache();
+    compare_dram();
+    check_table_set(set_of_row(copied));
+    check_register(REG_NEXT_SPARE);
+    check_log(1);
+    check_irq();
+    clear_irq(7'h7F);
+  end
+
   // refusals: duplicate, spare row, full set, exhausted pool
   begin
     row_t crowded = 23'h00_01DE;
