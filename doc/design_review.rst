@@ -358,3 +358,16 @@ moderate findings with a failing case on a routed or placed database.
      - bench run ``copy_writebacks`` with seed 9, which hung before the fix
        (200 of 200 seeds pass after it), the pipeline model, and
        sign-off's gate-level bench of run route-7
+   * - C8
+     - The same deadlock for late writes, found by the pipeline model with
+       the late lookup. A write that may go to the spare holds its update
+       entry on the row's line until its late lookup, and a younger read that
+       passed cycle 1 while the write was at cycle 2 pins the other way of
+       the set. Two directed cases in the bench run ``retire`` hang the RTL
+       of commit a49e60f: a write of a retired row and a write of a row under
+       copy, each followed at once by a read of another line in that set.
+     - serious
+     - A retargeted write's own entry does not hold the row's line against
+       its own lookup, and cycle 1 stays idle behind every write at cycle 2
+       while a copy runs (Specification, Ordering rules).
+     - both cases in the bench run ``retire``, and the pipeline model

@@ -644,10 +644,10 @@ shapes, and the masters' abstracts use M1 to M4 only.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed database into
-``build/handoff`` before sign-off. ``make handoff-reports HANDOFF_RUN=route-6``
-adds the reports once ``make signoff`` and the own checks have run on the
-same database. It stops when a report cannot be made: an input is missing,
+``make handoff`` writes the views of the timing ECO's result, which is the
+routed database that sign-off reads, into ``build/handoff`` before sign-off.
+``make handoff-reports HANDOFF_RUN=route-6`` adds the reports once
+``make signoff`` and the own checks have run on the same database. It stops when a report cannot be made: an input is missing,
 the routed database or GDS differs from the files whose digests sign-off
 recorded, or the layer check is older than the GDS or did not pass. Every
 file below comes from the routed database of run route-6.

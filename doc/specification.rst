@@ -595,6 +595,15 @@ and the RTL implements them unless noted.
   update entry), and its pin moves to the spare's line in that way. Before
   this rule the bench run ``copy_writebacks`` deadlocked on 12 of 200 seeds
   (seed 9 is one of them, and the bench runs it).
+- A late write holds its update entry on the first line from cycle 2 until
+  its late lookup, and meets the same case. A retargeted write (a write of a
+  retired row) moves that entry to the spare's word with the lookup, so the
+  entry does not hold the row's line against its own lookup. A twin write (a
+  write of the row under copy) must keep the entry on the row's line, so
+  cycle 1 stays idle behind every write at cycle 2 while a copy runs, and no
+  younger read can pin the other way before the write is queued. A write
+  during a copy therefore costs one request cycle more. The run ``retire``
+  has a directed case of each, which deadlocked before these rules.
 - A scheduler write of a row under copy reserves two update entries (one for
   each row) and sends its beats twice, R first. A copy read of R.k waits while
   a write of R.k has passed its lookup without issuing its commands, and while
@@ -1120,7 +1129,9 @@ PHY does and checks the memory contents in all runs. A run is chosen with
      - corrections, ``sch_rdata_error``, log and interrupts
    * - ``retire``
      - rows over threshold with traffic during the copy, a stuck bit read
-       during its row's copy, five rows over threshold
+       during its row's copy, five rows over threshold, a write of a retired
+       row and of a row under copy each followed at once by a read of
+       another line in the set of the row's and the spare's lines
      - remapping, copy pointer, refusals, full queue
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with fills in flight and during a
