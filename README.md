@@ -111,13 +111,17 @@ The whole sign-off, outside CI:
 
     make signoff
 
-rebuilds the level from a clean checkout to GDS and the hand-off views, runs
-`signoff run signoff/iecc.toml` with `--record` (figures into
-`runs/signoff.csv`), and then the project's own checks for what `signoff`
-does not measure, each with its fault copies: no shapes on M8, M9, V7 or V8
-in the GDS, the Vt mix, a four-state simulation of the netlist through both
-resets, and a shift through every scan chain. The level is flat, so no
-timing across a hierarchy is needed.
+rebuilds the level from a clean checkout to GDS, runs the timing ECO on the
+routed database and writes the hand-off views from the ECO's result. It then
+runs `signoff run signoff/iecc.toml` on that result and, beside it,
+`signoff run signoff/iecc_eco.toml`, which adds the frozen table against the
+flow's routed database, both with `--record` (figures into
+`runs/signoff.csv`). Beside them run the project's own checks for what
+`signoff` does not measure, each with its fault copies: no shapes on M8, M9,
+V7 or V8 in the GDS, the Vt mix, a four-state simulation of the netlist
+through both resets, a shift through every scan chain, and the west edge
+port registers within 30 ps of their mean clock arrival at SS and FF. The
+level is flat, so no timing across a hierarchy is needed.
 
 Other targets:
 
@@ -131,7 +135,7 @@ Other targets:
 | `make size-table`, `make size-table-check` | writes the specification's size table from the synthesized netlist, or compares the committed one with it |
 | `make eco` | the timing ECO on the routed database, as the flow variant `eco` |
 | `make eco-signoff` | sign-off of the ECO's result with `signoff/iecc_eco.toml`, which freezes ports, logic, pins, pin order and outline against the flow's routed database |
-| `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the routed database, in `build/handoff` |
+| `make handoff` | GDS, abstract, Liberty (one corner a session), netlist, parasitics and both modes' SDC of the ECO's result, in `build/handoff` |
 | `make handoff-reports HANDOFF_RUN=name` | after sign-off: the layer check, sign-off's SPEF and timing reports, the port groups' worst paths and the IR drop report and map, beside the views (integration notes, Hand-off views) |
 | `make signoff-checks` | the project's own sign-off checks on the routed results |
 
