@@ -184,3 +184,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router), DRC check of sign-off passed
      - 15,210
      - `eco-4 <eco-4/record.rst>`__
+   * - trunk-1
+     - global route on route-6's placement, with the port registers' own clock
+     - -24.9 (flow constraints, global-route parasitics)
+     - -0.45
+     - +6.4 (FF)
+     - 0
+     - not routed
+     - not measured
+     - `trunk-1 <trunk-1/record.rst>`__
