@@ -112,8 +112,6 @@ module iecc_request_pipeline #(
   logic        copy_first;
   logic        take_skid;
   logic        take_port;
-  logic [3:0]  copy_wait;
-  logic        scheduler_taken;
 
   // cycle 2
   logic        s2_valid;
@@ -152,13 +150,14 @@ module iecc_request_pipeline #(
   assign sch_req_ready = ready & reset_n;
   assign accept = sch_req_valid & sch_req_ready;
 
-  // The skid is older than the port. A waiting copy read takes a slot that
-  // neither wants, or the slot after 15 scheduler requests. Scheduler slots
-  // reach copy_wait a cycle late, so the fire drives one flop here, and the
-  // count in force is copy_wait plus scheduler_taken.
+  // The skid is older than the port. A waiting copy read takes the next
+  // slot ahead of both. The twin entries of writes to the burst that pass
+  // cycle 1 between the copy entry and the copy read wait for the copy
+  // entry, and enough of them fill the update queue while the copy read
+  // waits behind them.
   assign s1_free = !s1_valid | s1_fire;
   assign copy_waiting = copy_request_valid & !flush_busy;
-  assign copy_first = copy_waiting & (copy_wait == 4'd15 | (copy_wait == 4'd14 & scheduler_taken));
+  assign copy_first = copy_waiting;
   assign take_skid = s1_free & skid_valid & !copy_first;
   assign take_port = s1_free & !skid_valid & accept & !copy_first;
   assign s1_load = s1_free & (copy_waiting | skid_valid | accept);
@@ -177,8 +176,6 @@ module iecc_request_pipeline #(
       skid_held <= 1'b0;
       skid_accepted <= 1'b0;
       skid_drained <= 1'b0;
-      copy_wait <= 4'd0;
-      scheduler_taken <= 1'b0;
     end else begin
       if (s1_free && !copy_first) begin
         ready <= !(skid_valid & accept) & enable & !flush_busy & !flush_start;
@@ -188,12 +185,6 @@ module iecc_request_pipeline #(
       skid_held <= skid_valid;
       skid_accepted <= accept;
       skid_drained <= s1_free & !copy_first;
-      scheduler_taken <= (take_skid | take_port) & copy_request_valid;
-      if (!copy_request_valid) begin
-        copy_wait <= 4'd0;
-      end else begin
-        copy_wait <= copy_wait + 4'(scheduler_taken);
-      end
     end
   end
 

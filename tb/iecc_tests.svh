@@ -871,6 +871,33 @@ task automatic test_retire();
     clear_irq(7'h7F);
   end
 
+  // a copy that starts while the scheduler writes the burst being copied in every other request
+  begin
+    row_t hammered = 23'h00_0725;
+    logic [7:0] index = 8'hB1;
+    int other = int'(line_of(row_address(hammered, 5'd0))) + 2048;
+    for (int k = 0; k < 32; k++) preload_burst(row_address(hammered, 5'(k)), random_burst());
+    for (int k = 0; k < 8; k++) preload_burst(line_address(other, k), random_burst());
+    read_burst(row_address(hammered, 5'd0));
+    wait_quiet();
+    write_register(REG_NEXT_SPARE, {24'd0, index});
+    fork
+      write_register(REG_RETIRE_ROW, {9'd0, hammered});
+      for (int i = 0; i < 60; i++) begin
+        write_burst(row_address(hammered, 5'd0), random_burst());
+        read_burst(line_address(other, i % 8));
+      end
+    join
+    wait_quiet(200);
+    flush_cache();
+    compare_dram();
+    check_table_set(set_of_row(hammered));
+    check_register(REG_NEXT_SPARE);
+    check_log(1);
+    check_irq();
+    clear_irq(7'h7F);
+  end
+
   // refusals: duplicate, spare row, full set, exhausted pool
   begin
     row_t crowded = 23'h00_01DE;
