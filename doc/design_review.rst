@@ -371,3 +371,15 @@ moderate findings with a failing case on a routed or placed database.
        its own lookup, and cycle 1 stays idle behind every write at cycle 2
        while a copy runs (Specification, Ordering rules).
      - both cases in the bench run ``retire``, and the pipeline model
+   * - C9
+     - A copy that starts while the scheduler writes the burst being copied
+       in every other request hangs the RTL of commit 8021e4a. The twin
+       entries of the writes that pass cycle 1 between the copy entry and
+       the copy read wait for the copy entry, and with it they fill the
+       update queue. The next write's twin lookup then holds cycle 1, where
+       the copy read waits for its slot of one in 16.
+     - serious
+     - The copy read takes the next request slot after its copy entry
+       (Specification, Ordering rules, rule 8).
+     - the directed case in the bench run ``retire``; the pipeline model
+       orders the copy entry with its copy read and cannot show it

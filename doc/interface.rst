@@ -549,7 +549,7 @@ Outcomes where requests meet
    * - read of a row being copied
      - follows the copy pointer and returns the same data either way
    * - copy request and scheduler request in one cycle
-     - the copy request takes free slots, and at least one in 16 under saturation; their relative order is otherwise free
+     - the copy read takes the next request slot after its copy entry, ahead of the scheduler's request; their relative order is otherwise free
    * - register access during a core reset
      - waits until the core reset ends; one already answered completes with its data
    * - register access during a register-port reset

@@ -551,8 +551,12 @@ models found and the choices made in writing them.
    copy's first read is issued after every request that looked the table up
    before that write. Before it allocates, the engine looks the row up and
    refuses one that already has an entry in any state.
-#. The copy engine takes every free request slot, and at least one in 16 when
-   the scheduler link is saturated.
+#. The copy read of each burst takes the next request slot after the copy
+   entry of its spare burst, ahead of any scheduler request. A copy read
+   that waited for a free slot (at least one in 16 under saturation) let the
+   twin entries of writes to the burst pile up behind the copy entry until
+   they filled the update queue, which then held cycle 1 against the copy
+   read. The run ``retire`` has that case.
 #. Write beats leave in write-command order. A scheduler write beat is held in
    the write data buffer until its command has been issued, and
    ``sch_wdata_ready`` falls when the buffer is full.
@@ -1131,7 +1135,8 @@ PHY does and checks the memory contents in all runs. A run is chosen with
      - rows over threshold with traffic during the copy, a stuck bit read
        during its row's copy, five rows over threshold, a write of a retired
        row and of a row under copy each followed at once by a read of
-       another line in the set of the row's and the spare's lines
+       another line in the set of the row's and the spare's lines, a copy
+       that starts while every other request writes the burst being copied
      - remapping, copy pointer, refusals, full queue
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with fills in flight and during a
