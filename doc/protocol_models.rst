@@ -101,12 +101,13 @@ Pipeline model
 
 The pipeline model contains one clock rule. Its inputs in each cycle are a
 new request or none, the arrival of the next write's beats, whether the PHY
-executes the head of its command queue, and ``phy_cmd_ready``, so the checker
-tries every pattern of late write data, PHY latency, command-port stalls and
-request spacing. While ``phy_cmd_ready`` is low the command register keeps its
-command and nothing is granted at cycle 3. The request moves through
-registers for cycles 1, 2 and 3 and a command register for cycle 4. A request
-that waits holds every younger request behind it.
+executes the head of its command queue, ``phy_cmd_ready``, and the start of
+a row copy, so the checker tries every pattern of late write data, PHY
+latency, command-port stalls, request spacing and copy start. While
+``phy_cmd_ready`` is low the command register keeps its command and nothing
+is granted at cycle 3. The request moves through registers for cycles 1, 2
+and 3 and a command register for cycle 4. A request that waits holds every
+younger request behind it.
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +121,21 @@ that waits holds every younger request behind it.
        The victim is an invalid way, else the LRU way when it is not pinned,
        else the other way when it is not pinned. The request waits while both
        ways are pinned, while the update queue is full, or while a dirty victim
-       finds the write-back buffer busy.
+       finds the write-back buffer busy. Cycle 1 stays idle while a request of
+       the row under copy or of the retired row is queued, while the copy
+       entry waits, and behind a write at cycle 2 while a copy runs.
    * - 2
-     - No protocol work.
+     - A request of the row is matched against the copy or the retired row,
+       and a write so matched holds its update entry.
    * - 3
      - A read waits while its word has an entry of an older write, and a write
-       waits for its beats. One command is granted, a write-back first, then a
-       fill, then the request. A read hit captures its word when it is granted.
+       waits for its beats. A matched request at the head makes its late
+       lookup of the spare's line: a read of a burst below the copy pointer or
+       of the retired row moves its pin there, a write of the row under copy
+       takes a second entry there (the twin), and a write of the retired row
+       moves its entry there. One command is granted, a write-back first, then
+       a fill, then the copy write, then the request. A read hit captures its
+       word when it is granted.
    * - 4
      - Command register, taken by the PHY queue at the next edge.
 
@@ -139,6 +148,14 @@ its line is present, every older entry of its word has retired and every older
 read of its line has captured. Read data leaves the hold buffer in PHY order
 once its word is captured.
 
+The copy of row R to spare row S has one burst. It starts on an input, takes
+the copy entry of S's word with priority over cycle 1, then the copy read in
+the next request slot, and moves the pointer when the copy write is issued.
+The row is then retired by a table write in a stolen cycle. The late lookup
+of a read may take as its victim a way that only its own first pin holds,
+and that of a retargeted write a way that only its own entry holds, as the
+RTL does.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -148,47 +165,63 @@ once its word is captured.
    * - check cache
      - one set of two ways, empty at the start
    * - check lines
-     - A (bursts A.0, A.1), B (burst B.0), C (burst C.0)
+     - A (bursts A.0, A.1), row R (burst R.0), spare row S (burst S.0)
    * - requests
-     - 4, each a read or a full write of any burst, in any cycle
+     - 4, each a read or a full write of A.0, A.1 or R.0, in any cycle
+   * - start states
+     - R unmapped with the copy still to start, or R already retired
    * - update queue
-     - 2 entries
+     - 3 entries
    * - write-back buffer
      - one line
    * - PHY queues, read tracker
      - large enough never to fill
 
-The properties are those of the message model without the copy, except that
-the end is checked without a flush. There every word of a line in the cache,
-and every check word in DRAM of a line that is not, must match DRAM data. In
-addition:
+The properties are those of the message model, except that the end is
+checked without a flush. There every word of a line in the cache, and every
+check word in DRAM of a line that is not, must match DRAM data, a read that
+went to S decodes with S's check word and returns the right version, and
+once the copy is done S.0 in DRAM holds the last write of R.0. In addition:
 
 - a line with a request past cycle 1 that has not made its cache access, a
   queued update or a pending fill is never chosen as a victim and stays in the
-  cache;
+  cache, except where the own-pin and own-entry rules above allow it;
 - no reachable state short of the end is left only by idle cycles (deadlock).
   A finished run starts again, so every other state from which all inputs
   lead back to itself is reported. Every event in the model is a step of a
-  request, a fill, a write-back or the PHY, and none repeats, so a run that
-  cannot finish always ends in such a state.
+  request, a fill, a write-back, the copy or the PHY, and none repeats, so a
+  run that cannot finish always ends in such a state.
 
-Five cover properties must be reached: a read waiting at cycle 3 for the check
-bytes of a write whose data has not arrived (O1 of the design review), a
-second request of a cold line that finds it allocated and pending (O2), a miss
-waiting at cycle 1 with both ways pinned (O5), a fill held behind the
-write-back of its line (O3), and a read hit at cycle 3 whose word has an entry
+Nine cover properties must be reached: a read waiting at cycle 3 for the
+check bytes of a write whose data has not arrived (O1 of the design review),
+a second request of a cold line that finds it allocated and pending (O2), a
+miss waiting at cycle 1 with both ways pinned (O5), a fill held behind the
+write-back of its line (O3), a read hit at cycle 3 whose word has an entry
 reserved by the younger write right behind it while the command port is
-stalled. With the deadlock check, the third shows that such a miss waits
-without ever stopping the queue, the fifth that a read followed at once by a
-write of its burst never waits for that write, and with the one-way-per-line
-property the second shows that a cold sequential stream allocates its line
-once.
+stalled, a late read that evicts its own first line (C7), a write of the
+burst under copy that waits for the copy write, a retargeted write that
+evicts the line that only its own entry holds (C8), and cycle 1 idle behind a
+write during a copy (C8). With the deadlock check, the third shows that such
+a miss waits without ever stopping the queue, the fifth that a read followed
+at once by a write of its burst never waits for that write, and with the
+one-way-per-line property the second shows that a cold sequential stream
+allocates its line once. The third is now reached only with S as the third
+line.
 
-The pipeline model leaves out partial writes, the row copy and the remap,
-the two check-cache macros (one port stands for both, which stalls more often
-than the real pair), the four-cycle fill and write-back transfers on the
-macro, the hold-buffer port slots, backpressure on ``phy_cmd``, on
-``sch_rdata`` and on the write data buffer, and the flush.
+The pipeline model leaves out partial writes, the two check-cache macros (one
+port stands for both, which stalls more often than the real pair), the
+four-cycle fill and write-back transfers on the macro, the hold-buffer port
+slots, backpressure on ``phy_cmd``, on ``sch_rdata`` and on the write data
+buffer, and the flush. Of the copy and the remap it leaves out the
+indirection table's latency (a retired row is seen at cycle 2 at once), the
+copy's later bursts (the retire waits for a cycle in which a copy read could
+pass cycle 1, and the scheduler sends nothing between the copy write and the
+retire), a queue at cycle 3 deeper than one request, a second copy, and an
+update queue as deep as the design's eight entries. It orders the copy entry
+with its copy read, which the RTL takes in the next request slot, so that at
+most the request already in cycle 1 passes between them (C9, covered by the
+bench). With three entries, the copy entry and two held writes fill the
+update queue, so variant 6 lets only a read pass the bubble.
 
 Running
 -------
@@ -219,7 +252,7 @@ in ``build/model``.
      - 0
      - none
      - 4,086,720
-     - 122
+     - 98
      - pass
    * - message
      - 1
@@ -249,32 +282,51 @@ in ``build/model``.
    * - pipeline
      - 0
      - none
-     - 1,804,021
-     - 185
+     - 2,101,610
+     - 172
      - pass
    * - pipeline
      - 1
      - a write's entry appears when its check bytes are encoded (O1)
-     - 699,732
-     - 75
+     - 497,570
+     - 41
      - fails
    * - pipeline
      - 2
      - victim choice and tag write at cycle 3 (O2)
-     - 4,394
-     - 1
+     - 5,334
+     - 0
      - fails
    * - pipeline
      - 3
      - a read waits for every entry of its word, younger ones included
-     - 46,949
-     - 3
+     - 112,587
+     - 7
+     - fails
+   * - pipeline
+     - 4
+     - a late read never evicts its own first line (C7)
+     - 306,312
+     - 19
+     - fails
+   * - pipeline
+     - 5
+     - a retargeted write never evicts its own first line (C8)
+     - 334,360
+     - 21
+     - fails
+   * - pipeline
+     - 6
+     - a read passes cycle 1 behind a write at cycle 2 during a copy (C8)
+     - 1,793,260
+     - 140
      - fails
 
 Times are for one core of the build machine, with other jobs running, and
 vary by about 10% from run to run. For a failing variant the states are those
 explored up to the error. The whole target, with generation and compilation,
-takes about 8 minutes.
+took 9 minutes 50 seconds at commit 8021e4a. The model file has changed
+since then only in one comment.
 
 The sizes are the smallest at which every cover property is reached, and they
 leave little room. The pipeline model grows about fifteenfold from three
@@ -317,6 +369,31 @@ its entry, and the fill of A is granted. W's beats arrive at edge 3, while R
 waits at cycle 3 for W's entry. The fill returns at edge 4, and a third request
 is accepted and waits behind W. From then on R waits for W's entry, and the
 entry waits for R, an older read of its line, to capture.
+
+Late read held by its own pin (pipeline, BROKEN 4). The row's line and the
+spare's line share the set. A read of R.0 finds the row's line in one way and
+pins it at cycle 1, and R(A.0), accepted in the next cycle while the first
+read is at cycle 2, hits A in the other way and pins it. At cycle 3 the late
+lookup of S misses, and both ways are pinned, one by the late read itself and
+one by the read behind it, which captures only after the late read has
+issued. The shortest trace starts with R retired, and one through a running
+copy has the same shape. With the fix the late read evicts its own first
+line. The bench run ``copy_writebacks`` with seed 9 hung this way.
+
+Retargeted write held by its own entry (pipeline, BROKEN 5). R is retired.
+W(R.0) misses the row's line and allocates it, and its entry there is held
+from cycle 2. R(A.0), accepted in the next cycle, takes the other way. The
+write's late lookup of S then waits for ever, with the row's line held only
+by the write's own entry and A by the read behind it. With the fix the entry
+moves with the lookup and does not hold the row's line against it. The bench
+run ``retire`` has this case.
+
+Twin write behind a younger read (pipeline, BROKEN 6). The copy read brings
+in R, and the copy entry makes S dirty. W(R.0) hits R and holds its entry
+there. R(A.0) passes cycle 1 while the write is at cycle 2 and evicts S. The
+twin lookup of S finds R held by the write's own entry, which must stay, and
+A by the read. With the fix cycle 1 stays idle behind the write. The bench
+run ``retire`` has this case too.
 
 Fill ahead of a write-back (message, BROKEN 1). Line T is clean in way 0.
 Software offers row R, and its copy starts. W(T.0), a full write, hits and its update makes T dirty.

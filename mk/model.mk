@@ -14,8 +14,11 @@ MODEL_EXPECT_messages_4 := row retired twice
 MODEL_EXPECT_pipeline_1 := read decoded with the check word of another version
 MODEL_EXPECT_pipeline_2 := line allocated in two ways
 MODEL_EXPECT_pipeline_3 := deadlock
+MODEL_EXPECT_pipeline_4 := deadlock
+MODEL_EXPECT_pipeline_5 := deadlock
+MODEL_EXPECT_pipeline_6 := deadlock
 
-MODEL_RUNS := messages_0 messages_1 messages_2 messages_3 messages_4 pipeline_0 pipeline_1 pipeline_2 pipeline_3
+MODEL_RUNS := messages_0 messages_1 messages_2 messages_3 messages_4 pipeline_0 pipeline_1 pipeline_2 pipeline_3 pipeline_4 pipeline_5 pipeline_6
 
 # one verifier at a time, also under make -j
 .NOTPARALLEL: model
