@@ -83,6 +83,31 @@ dict for {name net} $suspect {
 }
 utl::info FLW 948 "wires of [dict size $suspect] kept nets removed, since they end on a pin outside its access window"
 
+# pins that an earlier attempt found without an access point
+# A kept net gets no access points for its pins, so when a later pass rips
+# it up near a violation the router stops on DRT-1231 (run route-7, on the
+# scan input of a register that the ECO did not touch). The make recipe
+# collects those pins from the log and runs this stage again, and the wires
+# of their nets are removed here so that the first pass routes them.
+set released 0
+if {[file exists $::env(IECC_ECO_PINS)]} {
+  set pins_file [open $::env(IECC_ECO_PINS)]
+  foreach pin [split [string trim [read $pins_file]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+      utl::error FLW 952 "pin $pin of an earlier attempt is not in the database"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  close $pins_file
+}
+utl::info FLW 953 "wires of $released kept nets removed for pins without an access point in an earlier attempt"
+
 # only the nets without wires, from the guides in the database
 # Every net that keeps its wire counts as routed, so the router leaves it in
 # its first three passes and moves it later only where it meets a violation.
