@@ -325,8 +325,7 @@ in ``build/model``.
 Times are for one core of the build machine, with other jobs running, and
 vary by about 10% from run to run. For a failing variant the states are those
 explored up to the error. The whole target, with generation and compilation,
-took 9 minutes 50 seconds at commit 8021e4a. The model file has changed
-since then only in one comment.
+took 10 minutes at commit 6db1e84, with the states of the table.
 
 The sizes are the smallest at which every cover property is reached, and they
 leave little room. The pipeline model grows about fifteenfold from three
