@@ -193,3 +193,12 @@ corners and the flow's constraints, as their records say.
      - not routed
      - not measured
      - `trunk-1 <trunk-1/record.rst>`__
+   * - route-7
+     - GDS and timing ECO, both sign-offs, from an empty build folder; the ECO's routing stopped on DRT-1231 and was resumed by hand
+     - -68.4 (flow, before the ECO); -158.2 at sign-off on the ECO's result
+     - -0.37 (flow); -7.98 at sign-off
+     - +17.1 (flow, SS); -81.0 at sign-off, FF
+     - 0
+     - 0 (router), DRC check of sign-off passed
+     - 15,258
+     - `route-7 <route-7/record.rst>`__
