@@ -646,11 +646,14 @@ Hand-off views
 
 ``make handoff`` writes the views of the timing ECO's result, which is the
 routed database that sign-off reads, into ``build/handoff`` before sign-off.
-``make handoff-reports HANDOFF_RUN=route-6`` adds the reports once
-``make signoff`` and the own checks have run on the same database. It stops when a report cannot be made: an input is missing,
-the routed database or GDS differs from the files whose digests sign-off
-recorded, or the layer check is older than the GDS or did not pass. Every
-file below comes from the routed database of run route-6.
+``make handoff-reports HANDOFF_RUN=NAME`` adds the reports once
+``make signoff`` and the own checks have run on the same database. It stops
+when a report cannot be made: an input is missing, the routed database or
+GDS differs from the files whose digests sign-off recorded, or the layer
+check is older than the GDS or did not pass. Every file below comes from the
+routed database of run route-6, made before the ECO was part of
+``make handoff``. Run route-7, the first with the ECO in the target, missed
+timing and did not replace them (run record route-7).
 
 .. list-table::
    :header-rows: 1

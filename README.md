@@ -10,67 +10,66 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-6/layout.png" width="175" alt="routed layout of run route-6">
+<img src="runs/route-7/layout.png" width="175" alt="routed layout of run route-7">
 
-The block is **not signed off**. Run route-6, one `make signoff` from a fresh
-clone of commit d4613ab with an empty build folder, gave SIGNOFF FAIL with 24
-checks passed. The table gives the specification's targets against that
-run and, where the timing ECO of commit 25d9ebc changed them, against run
-eco-4. `signoff/pending` lists every open item with its cause.
+The block is **not signed off**. Run route-7, one `make signoff` from a
+fresh clone of commit c2aece0 with an empty build folder, ran the flow and
+the timing ECO. The ECO's detailed routing stopped on DRT-1231 and was
+resumed by hand with the retry that commit 20b3060 adds. Both sign-offs then
+gave SIGNOFF FAIL (25 and 26 checks passed), on slack, clock slew and signal
+slew. The table gives the specification's targets against that run and, for
+timing, against runs route-6 and eco-4, which met it on an RTL that still
+deadlocked. `signoff/pending` lists every open item with its cause.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +6.9 ps in `func`; met in both modes at every corner | run route-6 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-6 |
-| hold at SS and FF | slack >= 0 | +12.1 ps at SS; -1.65 ps at FF on one endpoint in both modes (into a scan input pin); +8.1 ps at FF after the timing ECO | runs route-6, eco-4 |
-| port registers | within 30 ps of their mean clock arrival | 52.9 ps at SS in sign-off (4 of 1,226 over its bar of 45.5 ps) and 60.7 ps in the own clock report; after the timing ECO 39.3 ps in sign-off and 48.5 ps in the own clock report | runs route-6, eco-4 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-6, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-6, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-6, bench run latency |
-| SLVT share | at most 32% of cells | 5.5% (5,023 of 92,039 cells) | run route-6 |
-| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-6 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-6 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-6 |
-| static IR drop | at most 3% (21 mV) per rail | 6.8 mV VDD (0.97%), 6.6 mV VSS (0.95%) at TT, 69.9 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-6 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-6 |
-| size | about 50,000 placed cells | 92,039 placed cells in sign-off's count, 78,844 after synthesis, `CHECK_LINES` 32 | run route-6 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -68.4 ps after the flow, -158.2 ps at sign-off on the ECO's result; +7.0 ps in eco-4 | runs route-7, eco-4 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-7 |
+| hold at SS and FF | slack >= 0 | -81.0 ps at FF after the ECO; +8.1 ps in eco-4 | runs route-7, eco-4 |
+| port registers | within 30 ps of their mean clock arrival | 36.4 ps at SS and 23.4 ps at FF in the own check; 21.2 ps at SS at global route with the port registers' own clock | runs route-7, trunk-1 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-7, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-7, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-7, bench run latency |
+| SLVT share | at most 32% of cells | 5.7% (5,296 of 92,431 cells) | run route-7 |
+| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-7 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-7 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-7 |
+| static IR drop | at most 3% (21 mV) per rail | 7.2 mV (1.03%) at TT, 70.4 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-7 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-7 |
+| size | about 50,000 placed cells | 92,431 placed cells in sign-off's count, 78,707 after synthesis, `CHECK_LINES` 32 | run route-7 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-What is closed in run route-6: setup in every mode and corner, the slew and
-capacitance limits, the four-state check, and lock, placement, size,
-structure, design, crossings, equivalence, bench (16 of 16 runs), coverage
-(99.5% of lines, 98.8% of branches), grid, LVS, parasitics, corners, power,
-the proof against the RTL, IR drop, macros, exceptions, constrained, sdc,
-DRC, routing, mutants, goals and faults. DRC ran on 76 of the die's 378
-windows, which the command draws. The proof against the RTL rests on random
-simulation for 130 of 66,372 compare points (syndrome bits of the
-decoders). The project's own checks passed on the same netlist and GDS,
-and each failed on its fault copies: no shapes on M8, M9, V7 or V8, the Vt
-mix, the four-state simulation through both resets, and the shift through
-all eight chains.
+What is closed in run route-7: the gate-level bench, which hung in runs
+route-6 and eco-4 on a deadlock of the check cache that commit a49e60f
+fixed, and lock, placement, size, structure, design, crossings,
+equivalence, frozen, bench (16 of 16 runs), coverage (99.5% of lines,
+98.8% of branches), mutants (96.7%, 95.0% in control logic), grid, LVS,
+parasitics, corners, power, the proof against the RTL, IR drop, macros,
+exceptions, constrained, sdc, DRC, routing, goals and faults. DRC ran on 76
+of the die's 378 windows, which the command draws. The proof against the
+RTL rests on random simulation for 136 of 66,372 compare points (syndrome
+bits of the decoders). The own checks passed on the same netlist and GDS,
+and each failed on its fault copies, except the port registers at SS.
 
-What is open in run route-6: one hold path at FF (1.65 ps), four port
-registers and one clock pin's slew (sign-off's clocks check), the
-specification's 30 ps port-register spread, and the gate-level bench, where
-the routed netlist hangs in the run `copy_writebacks` that the RTL and the
-synthesized netlist pass. The electrical check failed only on its pending
-row, which had nothing left under it and has been removed. Two mutants
-survive the bench because they change no port.
+What is open: setup and hold (the check cache's lookup paths, 21 to 23
+cells deep, missed by 68.4 ps after the flow, and the ECO then made timing
+worse by routing kept clock nets again), clock and signal slew after the
+ECO, the port registers at SS, and two mutants that change no port. Since
+route-7 the RTL has two more deadlock fixes (commits 8021e4a and 0279e21,
+design review C8 and C9, with directed bench cases and the pipeline model),
+and the clock tree gives the port registers a clock of their own (commit
+08fe4b6, run trunk-1). No full run has used them yet.
 
-The timing ECO (`make eco`, run eco-4 on the database of run route-6) routed
-to zero violations, and its own sign-off (`make eco-signoff`) passed 28
-checks and failed only the gate-level bench, on the same hang: hold +8.1 ps,
-setup +7.0 ps, port registers 39.3 ps from their mean, clock slew 51.6 ps.
-It is the best routed database, but `make signoff` does not yet run the ECO,
-so sign-off of the design and the hand-off views read the flow's routed
-database. `runs/signoff.csv` holds the figures of both sign-offs as
-`signoff run --record` wrote them, and `runs/route-6/record.rst` and
-`runs/eco-4/record.rst` give the reports behind them. The block is about
-1.8 times the planned size, mostly in the read tracker and the check-byte cache's control, the
-hold buffers and the clock tree.
+`runs/signoff.csv` holds the figures of both sign-offs as
+`signoff run --record` wrote them, and `runs/route-7/record.rst`,
+`runs/trunk-1/record.rst`, `runs/route-6/record.rst` and
+`runs/eco-4/record.rst` give the reports behind them. The integration notes
+and the hand-off views cite run route-6. The block is about 1.8 times the
+planned size, mostly in the read tracker and the check-byte cache's
+control, the hold buffers and the clock tree.
 
 ## Layout of the repository
 
@@ -103,9 +102,9 @@ The test command, which CI runs at every landing:
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
 the floorplan check with its fault copies. The function checks and the flow
-run side by side. `.ci/run` on a fresh clone of commit 3b72379, with an empty
-HOME, passed in 12.1 minutes (mutants 502 s on six jobs), beside a flow run
-in synthesis and placement on up to eight threads.
+run side by side. `.ci/run` on a fresh clone of commit c7d7e35, with an empty
+HOME, passed in 10.2 minutes (mutants 489 s on six jobs), beside the hand-off
+views and two sign-off runs of another clone.
 
 The whole sign-off, outside CI:
 
