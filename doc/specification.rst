@@ -818,6 +818,22 @@ registers as follows, while every port stays the same in every cycle:
      - the skid is written even when ``phy_wdata_ready`` is high, and holds a
        beat only when it is low
 
+The port registers have a clock of their own. Before the tree is built,
+every register on ``clk`` that a ``sch_``, ``phy_`` or scan port reaches
+(1,233 on the 32-line RTL) leaves the clock net, either itself or through
+its clock gate. Such a gate is sized to ``ICGx4`` and drives its 16 to 23
+flops without a tree below it. After the stock tree, one tap buffer is placed
+for each byte-lane group in the 40 um band behind the west edge and for each
+15 um square elsewhere, gates and ungated registers on taps of their own.
+Each kind gets a four-way trunk from the clock port with every tap at one
+depth, and four buffers ahead of the ungated trunk make up the gate's stage.
+Each tap is then balanced with ``BUFx12`` delay buffers (about 22 ps each at
+SS) to the mean arrival of the other registers on the clock, which is the
+reference of the port budgets. On run route-6's placement this gave 21.2 ps
+at SS and 16.7 ps at FF at global route, against 74.3 and 60.6 ps with the
+stock tree (run trunk-1). Taps under a trunk net over about 40 um grew most
+with the router's wire.
+
 The macros' clock pins are taken off the clock before the tree is built and
 are hung on the register tree afterwards, each on the clock net within 60 um
 whose arrival lies closest to 90 ps before the earliest register around the
@@ -835,7 +851,8 @@ after the tree.
 
 Routing moves the arrivals again. On the routed layout of run route-6, four
 ungated port registers at the end of the register tree's longest branch came
-60 ps after the mean, and every other port register lay within 31 ps of it. The timing ECO is written to move every ungated
+60 ps after the mean, and every other port register lay within 31 ps of it.
+The timing ECO is written to move every ungated
 port register that lies more than 25 ps from the mean, on the extracted
 parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
 of the mean, at most three registers a leaf. A gated port register stays
