@@ -117,9 +117,18 @@ The latest register on ``clk`` moved from 492.1 to 544.0 ps at SS, on gated
 leaves of the read tracker's slots (``check_gate``, ``info_gate`` and
 ``check_clock`` nets), and slews of up to 0.71 ns appeared on signal pins.
 Of the 4,186 nets whose wires the access-window check removes, 489 are clock
-nets, which detailed routing then routes again from their guides. That is
-the likely cause of the later leaves; it was not shown. Run eco-4 removed
-4,179 nets the same way and ended with +4.2 ps of setup and +8.1 ps of hold.
+nets, which detailed routing then routes again from their guides. A probe
+in a variant of its own routed the same repaired database again with the
+wires of every clock net kept (3,697 nets removed, clean after its passes)
+and read nearly the same::
+
+  slow corner: setup wns -148.22 tns -7022.95, hold wns -75.31 tns -170.38
+  fast corner: setup wns 171.91 tns 0.00, hold wns -78.05 tns -412.76
+  max slew violations 39, max capacitance violations 0
+
+so the rerouted clock nets are not the cause. The cause of the regression
+is not found. Run eco-4 removed 4,179 nets the same way and ended with
++4.2 ps of setup and +8.1 ps of hold.
 
 Sign-off
 --------
@@ -198,8 +207,8 @@ What follows
   and C9, fixed since in commits 8021e4a and 0279e21.
 - The cycle-1 and cycle-3 lookup paths need a change of structure before
   the next run; repair cannot close 60 to 80 ps on 21-cell paths.
-- The access-window check of the ECO's routing should keep the wires of
-  clock nets, and the ECO should be judged at its own extraction before
-  it replaces the flow's result.
+- The ECO's regression needs its cause found (the rerouted clock nets are
+  ruled out), and the ECO should be judged at its own extraction before it
+  replaces the flow's result.
 - The port registers' own clock of commit 08fe4b6 (run trunk-1) has not
   been through a full run.

@@ -56,8 +56,7 @@ and each failed on its fault copies, except the port registers at SS.
 
 What is open: setup and hold (the check cache's lookup paths, 21 to 23
 cells deep, missed by 68.4 ps after the flow, and the ECO then made timing
-worse by routing kept clock nets again), clock and signal slew after the
-ECO, the port registers at SS, and two mutants that change no port. Since
+worse, for a cause not yet found), clock and signal slew after the ECO, the port registers at SS, and two mutants that change no port. Since
 route-7 the RTL has two more deadlock fixes (commits 8021e4a and 0279e21,
 design review C8 and C9, with directed bench cases and the pipeline model),
 and the clock tree gives the port registers a clock of their own (commit
