@@ -339,7 +339,6 @@ module iecc #(
     .clk                  (clk),
     .reset                (reset),
     .reset_n              (reset_n),
-    .test_enable          (scan_en),
     .enable               (enable),
     .flush_start          (flush_start),
     .flush_busy           (flush_busy),

@@ -4,7 +4,6 @@ module iecc_request_pipeline #(
   input  logic        clk,
   input  logic        reset,
   input  logic        reset_n,
-  input  logic        test_enable,
 
   input  logic        enable,
   input  logic        flush_start,
@@ -199,7 +198,6 @@ module iecc_request_pipeline #(
 
   // The cycle-1 fields are chosen without the fire, which only opens their
   // clock, and the port's accept comes last in the choice.
-  logic        s1_clock;
   logic        s1_write_next;
   logic        s1_copy_next;
   logic [27:0] s1_addr_next;
@@ -227,23 +225,19 @@ module iecc_request_pipeline #(
     end
   end
 
-  // the gate opens on the registered ready, wider than the load, because a
-  // clock gate cannot meet the input budget of sch_req_valid, and a free
-  // slot that is written without a load stays invalid
-  iecc_clock_gate s1_gate (
-    .clk         (clk),
-    .enable      (s1_open),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (s1_clock)
-  );
-
-  // the cycle-1 fields are payload behind s1_valid and have no reset
-  always_ff @(posedge s1_clock) begin
-    s1_write <= s1_write_next;
-    s1_copy <= s1_copy_next;
-    s1_addr <= s1_addr_next;
-    s1_select <= s1_select_next;
+  // The cycle-1 fields are payload behind s1_valid and have no reset. They
+  // are clocked with the pipeline and load while the slot is open, with the
+  // free slot as the last select: a clock gate opened by s1_free missed its
+  // enable's setup by 68.4 ps in the final timing of run route-7, since the
+  // free slot comes from the cycle-1 tag compare and a gate is clocked well
+  // ahead of its flops. A free slot written without a load stays invalid.
+  always_ff @(posedge clk) begin
+    if (s1_open) begin
+      s1_write <= s1_write_next;
+      s1_copy <= s1_copy_next;
+      s1_addr <= s1_addr_next;
+      s1_select <= s1_select_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -367,7 +361,8 @@ module iecc_request_pipeline #(
       if (q_pop) begin
         q_head <= head_after;
       end
-      q_count <= q_count + 2'(q_push) - 2'(q_pop);
+      // the pop, which comes from the late lookup, selects last
+      q_count <= q_pop ? q_count + 2'(q_push) - 2'd1 : q_count + 2'(q_push);
     end
   end
 
@@ -375,9 +370,11 @@ module iecc_request_pipeline #(
   // flops, because they address the late lookup in the check cache. They
   // come from cycle 2 when the queue is empty or its second entry is only
   // now arriving, and otherwise from the second entry. The choice does not
-  // wait for the pop, which only opens their clock.
+  // wait for the pop, which is the load's last select. They are clocked with
+  // the pipeline: behind a clock gate opened by the pop they launched the
+  // late lookup about 80 ps after the queue's own registers, and the gate's
+  // enable missed setup by 62.2 ps in the final timing of run route-7.
   logic        head_load;
-  logic        head_clock;
   logic        head_from_cycle2;
   logic [7:0]  head_spare_next;
   logic [4:0]  head_burst_next;
@@ -387,20 +384,12 @@ module iecc_request_pipeline #(
   assign head_spare_next = head_from_cycle2 ? table_spare : q_spare[head_after];
   assign head_burst_next = head_from_cycle2 ? s2_addr[4:0] : q_addr[head_after][4:0];
 
-  iecc_clock_gate head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .gated_clk   (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       head_spare <= 8'd0;
       head_burst <= 5'd0;
       head_select <= '0;
-    end else begin
+    end else if (head_load) begin
       head_spare <= head_spare_next;
       head_burst <= head_burst_next;
       head_select <= set_select({spare_base, head_spare_next, head_burst_next});
