@@ -10,9 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(IECC_CTS_SDC)
 set_propagated_clock [all_clocks]
 
-# Slew and capacitance are repaired with a margin of 20%, because on the
+# Slew and capacitance are repaired with a margin of 30%, because on the
 # routed wires of run route-3 the scan_en tree and the clock-gate enables
-# came out up to 17% over the limit that they had met here. Long nets are
+# came out up to 17% over the limit that they had met here, and on those of
+# run route-7, with a margin of 20%, 56 pins came out up to 28% over it
+# (411 ps against 320 ps at SS, on broadcast nets into the read tracker). Long nets are
 # bounded by the flow constraints' fanout limit alone. Cutting every wire at
 # 40 um as well had repair_design buffer one net in three, slower with every
 # round: after 50 minutes it had added 3,384 buffers (2.2% of the area) and
@@ -22,7 +24,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source $::env(IECC_FLOW_DIR)/clock_network.tcl
 clock_network_dont_touch 1 0
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 
 global_route -start_incremental
 detailed_placement
@@ -42,6 +44,13 @@ clock_network_dont_touch 0 0
 if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
   utl::warn FLW 951 "hold repair after global routing stopped: $message"
 }
+
+# The timing repair adds buffers and resizes cells after the slew repair, so
+# slew and capacitance are repaired once more before the wires are rebuilt.
+estimate_parasitics -global_routing
+clock_network_dont_touch 1 0
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+clock_network_dont_touch 0 0
 
 global_route -start_incremental
 detailed_placement
