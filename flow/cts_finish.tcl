@@ -89,6 +89,93 @@ namespace eval iecc_tree {
   }
 }
 
+# Leaf buffers apart from their registers
+# A few leaf buffers of the tree builder stand 20 to 50 um from the centre
+# of their registers, or drive registers spread over 40 um or more, and the
+# wire then sets the registers' clock slew. After the tree of run route-7,
+# 16 of 1,431 leaves stood over 20 um from their registers (the median was
+# 2 um), among them the leaves below the read tracker's line gates and the
+# write buffer's beat gates whose registers reached 108 ps of slew at SS in
+# the flow's extraction of the routed layout, where sign-off allows 60 ps at
+# TT. The timing ECO's moves of such buffers on the routed layout brought
+# detours of up to 180 um on their input nets. Before routing, a leaf whose
+# registers spread over 40 um is split in two across the longer side, each
+# half with a buffer of the leaf's size at its centre and driven by the
+# leaf's input, and a leaf buffer more than 10 um from the centre of its
+# registers moves there.
+set leaf_span [expr {int(40.0 * $dbu)}]
+set leaf_distance [expr {int(10.0 * $dbu)}]
+set split_leaves 0
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]] || ![iecc_tree::is_clock_buffer $buffer]} {
+    continue
+  }
+  set loads {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![iecc_tree::is_register [$iterm getInst]]} {
+        set registers_only 0
+      }
+    }
+  }
+  if {[llength $loads] < 2 || !$registers_only} {
+    continue
+  }
+  set xs [lmap iterm $loads {[[$iterm getInst] getBBox] xMin}]
+  set ys [lmap iterm $loads {[[$iterm getInst] getBBox] yMin}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span_x + $span_y > $leaf_span && [llength $loads] >= 4} {
+    set index [expr {$span_x >= $span_y ? 1 : 2}]
+    set keyed [lsort -integer -index $index [lmap iterm $loads x $xs y $ys {list $iterm $x $y}]]
+    set half [expr {[llength $keyed] / 2}]
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach group [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] inst [list $buffer $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$inst eq $copy} {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+    incr split_leaves
+    utl::info FLW 954 [format "leaf %s split: %d registers over %.1f um" [$net getName] [llength $loads] \
+      [expr {($span_x + $span_y) / double($dbu)}]]
+    continue
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$buffer getBBox]
+  set distance [expr {abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y)}]
+  if {$distance > $leaf_distance} {
+    $buffer setLocation $centre_x $centre_y
+    incr moved_leaves
+    utl::info FLW 956 [format "leaf buffer %s moved %.1f um to the centre of its %d registers" [$buffer getName] \
+      [expr {$distance / double($dbu)}] [llength $loads]]
+  }
+}
+utl::info FLW 955 "$split_leaves leaves with registers over 40 um split in two, $moved_leaves leaf buffers moved to their registers"
+detailed_placement
+
 # Each SRAM clock pin goes onto an ungated clock net whose driver lies within
 # reach and whose arrival comes closest to 90 ps (slow corner) before the
 # earliest register around the macro. The macro then meets its 50 ps hold

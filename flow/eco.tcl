@@ -135,37 +135,17 @@ dict for {name inst} $port_registers {
 }
 
 # clock slew
-# The misses after routing sat on leaf nets whose buffer switches in
-# under 30 ps but stands 40 to 60 um from its registers, so the slew comes
-# from the wire. Such a buffer moves to the middle of its registers, and
-# the longer wire to it carries one load only.
-set moved {}
+# The ECO leaves the clock network as the flow routed it. It used to move a
+# leaf buffer to the middle of its registers where the wire alone made the
+# clock slew miss its limit. In run route-7 the ten moved buffers' nets were
+# routed again with detours (the input net of one leaf grew from 14 to 181
+# um of wire), the latest register clock on the read tracker's gated leaves
+# moved from 492 to 544 ps at SS, and clock slew rose to 120.8 ps at TT.
+# Such leaves are now split or moved after the tree, before routing
+# (flow/cts_finish.tcl), and what remains is reported here.
 foreach pin [slow_clock_pins $clock_slew_limit] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[dict exists $moved [$net getName]]} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set master [$driver getMaster]
-  set output [sta::find_pin [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]
-  if {![string match BUF* [$master getName]] || [pin_slew $output slow] > $clock_slew_limit} {
-    utl::warn FLW 941 "clock slew at [get_full_name $pin] comes from its driver [$driver getName], which is left as it is"
-    continue
-  }
-  set x 0
-  set y 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr sinks
-    }
-  }
-  $driver setLocation [expr {$x / $sinks - [$master getWidth] / 2}] [expr {$y / $sinks - [$master getHeight] / 2}]
-  dict set moved [$net getName] $driver
-  utl::info FLW 942 "[$driver getName] moved to the middle of its $sinks loads on [$net getName]"
+  utl::warn FLW 941 [format "clock slew at %s is %.1f ps at the slow corner, over %s ps; the ECO leaves the clock network as it is" \
+    [get_full_name $pin] [pin_slew $pin slow] $clock_slew_limit]
 }
 
 # slew and capacitance, then setup and hold, with the clock buffers kept
