@@ -383,3 +383,34 @@ moderate findings with a failing case on a routed or placed database.
        (Specification, Ordering rules, rule 8).
      - the directed case in the bench run ``retire``; the pipeline model
        orders the copy entry with its copy read and cannot show it
+   * - C10
+     - The check cache's lookups decided clock-gate enables in the same
+       cycle. The request pipeline's cycle-1 gate opened on the free slot,
+       which follows the cycle-1 tag compare, and the queue head's gate on
+       the pop, which follows the late lookup. Each gate was clocked 143 to
+       184 ps before the registers that launch the lookup, and its setup
+       time at SS was 66 to 76 ps, so the enables missed by 68.4 and
+       62.2 ps, and the late lookup, launched from the gated set select,
+       missed the queue count by 52.8 ps (final timing of run route-7).
+       Setup repair ran out of moves.
+     - serious
+     - Both groups of registers are clocked with the pipeline and hold their
+       value by a select at D, with the free slot or the pop last
+       (Specification, Clocking).
+     - sign-off's slack check of run route-8, and every bench run with the
+       same port traces
+   * - C11
+     - The timing ECO moved leaf buffers on the routed layout to the middle
+       of their registers. In run route-7 the ten moved buffers' nets were
+       routed again with detours (an input net grew from 14 to 181 um), the
+       read tracker's gated leaves came up to 52 ps later, and the ECO's
+       result missed setup by 158.2 ps and hold by 81.0 ps where its input
+       had missed setup by 68.4 ps. The leaves whose buffer stood apart from
+       its registers came from the tree builder: 16 of 1,431 leaves stood
+       over 20 um from their registers, with the median at 2 um.
+     - serious
+     - After the tree and before routing, leaves whose registers spread over
+       40 um are split and leaf buffers over 10 um from their registers move
+       to them; the ECO leaves the clock network alone (Specification,
+       Clocking and Timing ECO).
+     - sign-off's clocks and slack checks of run route-8

@@ -790,10 +790,6 @@ registers as follows, while every port stays the same in every cycle:
    * - register
      - gate opens
      - effect
-   * - request pipeline, cycle-1 fields
-     - while the slot is free and ``sch_req_ready`` is high, or the skid or a
-       copy read waits
-     - a slot written without a request stays invalid
    * - lane write registers
      - while ``sch_wdata_ready`` is high
      - a cycle without an accepted beat writes data that nothing reads
@@ -817,6 +813,19 @@ registers as follows, while every port stays the same in every cycle:
      - while a beat is sent and the output register is full
      - the skid is written even when ``phy_wdata_ready`` is high, and holds a
        beat only when it is low
+
+Two groups of registers have no clock gate, because their load waits for
+the check cache's lookup in the same cycle: the request pipeline's cycle-1
+fields (62 flops), which load when the slot is free and so after the
+cycle-1 tag compare, and the queue head's spare index, burst and set select
+(45 flops), which load on the pop and so after the late lookup. Behind
+gates, the enables missed setup at SS by 68.4 and 62.2 ps in the final
+timing of run route-7, since each gate was clocked 143 to 184 ps before the
+registers that launch the lookup, and the late lookup's set select,
+launched from gated flops about 80 ps after the queue's own registers,
+missed the queue count by 52.8 ps. These registers are clocked with the
+pipeline and hold their value by a select at D, with the free slot or the
+pop as its last input. Every port keeps its cycle-by-cycle behaviour.
 
 The port registers have a clock of their own. Before the tree is built,
 every register on ``clk`` that a ``sch_``, ``phy_`` or scan port reaches
@@ -856,8 +865,21 @@ The timing ECO is written to move every ungated
 port register that lies more than 25 ps from the mean, on the extracted
 parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
 of the mean, at most three registers a leaf. A gated port register stays
-under its clock gate. The same step is to move a leaf buffer to the middle of its
-registers where the wire alone makes the clock slew miss its limit.
+under its clock gate. The ECO does not move clock buffers: in run route-7
+the ten leaf buffers that it moved to the middle of their registers were
+routed again with detours (one input net grew from 14 to 181 um of wire),
+the read tracker's gated leaves came up to 52 ps later and clock slew rose
+to 120.8 ps at TT.
+
+Leaf buffers are set right after the tree instead, before routing. A few
+leaf buffers of the tree builder stand 20 to 50 um from the centre of their
+registers or drive registers spread over 40 um, and the wire then sets the
+clock slew (up to 108 ps at SS in the flow's extraction of run route-7,
+where sign-off allows 60 ps at TT). A leaf whose registers spread over
+40 um is split in two across the longer side, each half with a buffer of the
+leaf's size at its centre, and a leaf buffer more than 10 um from the centre
+of its registers moves there. On the tree of run route-7 this split 120 of
+1,431 leaves and moved 30 buffers.
 
 Power grid
 ----------
@@ -1075,7 +1097,7 @@ Timing ECO
 The last setup, hold and slew misses are fixed on the routed database by a
 scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
 the flow's constraints and the parasitics that the flow's final report
-extracted, moves port registers and leaf buffers as stated in Clocking, and
+extracted, moves port registers as stated in Clocking, and
 repairs slew and capacitance without margin, setup with at most 100 moves on
 the worst endpoint, and hold with a margin of 10 ps. The parasitics are those
 of the routed wires, so the 20% slew margin of the flow's estimates does not
@@ -1101,15 +1123,23 @@ that pin (DRT-1231). The stage fails on any router violation, antenna
 violation or unrouted net. The flow's last stage then writes the final
 database, netlist, parasitics and GDS of the variant.
 
+If the first pass still stops on DRT-1231, the stage is run again from the
+repaired database with the wires of the named pins' nets removed as well, up
+to four times.
+
 The stage first ran to its end on run route-6 (run eco-3). Without the
 slew margin (run eco-4) it added 109 hold buffers, moved four port registers
 and two leaf buffers, and routed 4,660 nets to zero violations in 17 passes.
 Its own sign-off (``make eco-signoff``, which freezes ports, logic, pins, pin
 order and outline against the flow's routed database) then passed every
 check but the gate-level bench, with hold at +8.1 ps, the port registers
-39.3 ps from their mean and setup at +7.0 ps. ``make signoff`` does not yet
-run the stage, so sign-off of the design and the hand-off views read the
-flow's routed database.
+39.3 ps from their mean and setup at +7.0 ps. ``make signoff`` runs the
+stage, and sign-off of the design and the hand-off views read its result.
+In run route-7 the ECO made timing worse (setup at SS from -68.4 ps in the
+flow's final report to -158.2 ps, hold at FF from -6.2 to -81.0 ps), after
+it had moved ten leaf buffers
+whose nets were then routed with detours; it no longer moves clock buffers
+(Clocking).
 
 Verification
 ------------
