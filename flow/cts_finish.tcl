@@ -1,5 +1,3 @@
-source $::env(IECC_FLOW_DIR)/port_clock.tcl
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -122,5 +122,3 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# the port registers' own clock, built after the tree
-source $::env(IECC_FLOW_DIR)/port_clock_prepare.tcl

@@ -157,7 +157,12 @@ foreach pin [slow_clock_pins $clock_slew_limit] {
 source $::env(IECC_FLOW_DIR)/clock_network.tcl
 clock_network_dont_touch 1 0
 log_cmd repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)
+# The repair can stop on a net whose global route it cannot rebuild
+# (RSZ-0074, on the ECO of run route-8 after 40 moves); the moves made up
+# to then stand, and hold repair follows.
+if {[catch {repair_timing_helper -setup -max_iterations $::env(IECC_SETUP_MOVES)} message]} {
+  utl::warn FLW 958 "setup repair stopped: $message"
+}
 clock_network_dont_touch 0 0
 if {[catch {log_cmd repair_timing -hold -hold_margin $::env(IECC_HOLD_MARGIN) -verbose} message]} {
   utl::warn FLW 943 "hold repair stopped: $message"

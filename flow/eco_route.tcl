@@ -118,7 +118,36 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
 
+# violations that the router could not clear
+# A violation between a kept wire and the grid can outlast every pass: in a
+# test of this stage on run route-7's routed database, one M3 spacing
+# violation between a kept clock net and VDD stayed from the fifth pass to
+# the last. The wires of the signal nets named in the report are then
+# removed, and the router runs again from their guides, at most twice.
 set violations [detailed_route_num_drvs]
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  close $report
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::warn FLW 957 "$violations violations left; wires of [dict size $nets] nets named in them removed, routing again (round $round)"
+  file rename -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_round$round.rpt
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+  set violations [detailed_route_num_drvs]
+}
 if {$violations > 0} {
   utl::error FLW 946 "detailed routing of the ECO left $violations violations"
 }

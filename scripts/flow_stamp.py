@@ -29,7 +29,7 @@ STAGES = [
       "flow/pin_order.txt", "flow/macros.tcl", "flow/pdn.tcl"], ["2_"]),
     ("place", ["placement"], ["flow/place_*.tcl"], ["3_"]),
     ("cts", ["clock tree"],
-     ["flow/cts_*.tcl", "flow/clock_network.tcl", "flow/port_clock*.tcl", "flow/port_registers.tcl"], ["4_"]),
+     ["flow/cts_*.tcl", "flow/clock_network.tcl", "flow/port_registers.tcl"], ["4_"]),
     ("route", ["routing"], ["flow/route_*.tcl"], ["5_", "route.guide"]),
     ("final", ["finishing"], ["flow/final_*.tcl"], ["6_"]),
 ]
