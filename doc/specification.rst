@@ -763,8 +763,8 @@ Clocking
 --------
 
 The ``clk`` tree starts at the middle of the east edge. The port registers
-along the west edge are balanced to within 30 ps of their mean arrival, and the
-port budgets count from that mean. The ``reg_clk`` tree serves only the
+along the west edge are to arrive within 30 ps of their mean, and the port
+budgets count from that mean. The stock tree leaves them wider (below). The ``reg_clk`` tree serves only the
 ``reg_clk`` side of the bridge under the north edge.
 
 A clock gate is reached earlier than its flops by the depth of the tree below
@@ -827,21 +827,17 @@ missed the queue count by 52.8 ps. These registers are clocked with the
 pipeline and hold their value by a select at D, with the free slot or the
 pop as its last input. Every port keeps its cycle-by-cycle behaviour.
 
-The port registers have a clock of their own. Before the tree is built,
-every register on ``clk`` that a ``sch_``, ``phy_`` or scan port reaches
-(1,233 on the 32-line RTL) leaves the clock net, either itself or through
-its clock gate. Such a gate is sized to ``ICGx4`` and drives its 16 to 23
-flops without a tree below it. After the stock tree, one tap buffer is placed
-for each byte-lane group in the 40 um band behind the west edge and for each
-15 um square elsewhere, gates and ungated registers on taps of their own.
-Each kind gets a four-way trunk from the clock port with every tap at one
-depth, and four buffers ahead of the ungated trunk make up the gate's stage.
-Each tap is then balanced with ``BUFx12`` delay buffers (about 22 ps each at
-SS) to the mean arrival of the other registers on the clock, which is the
-reference of the port budgets. On run route-6's placement this gave 21.2 ps
-at SS and 16.7 ps at FF at global route, against 74.3 and 60.6 ps with the
-stock tree (run trunk-1). Taps under a trunk net over about 40 um grew most
-with the router's wire.
+The port registers are on the stock tree, with its clock network kept out of
+setup repair (below). A clock of their own, with taps by byte lane on a
+balanced four-way trunk from the clock port and delay buffers that matched
+each tap to the mean of the other registers on placement estimates, gave
+21.2 ps at SS and 16.7 ps at FF at global route on run route-6's placement
+(run trunk-1), against 74.3 and 60.6 ps with the stock tree. Once routed
+(run route-8), the port registers arrived at 245.2 ps against 379.9 ps for
+the other registers, since the trunk's long wires were much faster on
+extracted parasitics than on the estimates that set its delay buffers, and
+setup and hold then missed by 177.5 and 133.5 ps on paths between the two
+groups. The trunk was taken out of the flow.
 
 The macros' clock pins are taken off the clock before the tree is built and
 are hung on the register tree afterwards, each on the clock net within 60 um

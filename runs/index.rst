@@ -202,3 +202,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router), DRC check of sign-off passed
      - 15,258
      - `route-7 <route-7/record.rst>`__
+   * - route-8
+     - GDS from an empty build folder with the port registers' own clock; the ECO stopped on RSZ-0074
+     - -7.0 (flow, global route); -177.5 (flow, extracted)
+     - -0.07 (global route); -59.7 (extracted)
+     - +9.4 (global route); -133.5 (extracted, SS)
+     - 0
+     - 0 (router)
+     - not measured
+     - `route-8 <route-8/record.rst>`__
