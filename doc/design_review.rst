@@ -397,8 +397,9 @@ moderate findings with a failing case on a routed or placed database.
      - Both groups of registers are clocked with the pipeline and hold their
        value by a select at D, with the free slot or the pop last
        (Specification, Clocking).
-     - sign-off's slack check of run route-8, and every bench run with the
-       same port traces
+     - the flow's final timing of run route-9, where no lookup path is among
+       the misses, sign-off's slack check of that run (+1.35 ps), and every
+       bench run with the same port traces
    * - C11
      - The timing ECO moved leaf buffers on the routed layout to the middle
        of their registers. In run route-7 the ten moved buffers' nets were
@@ -413,4 +414,5 @@ moderate findings with a failing case on a routed or placed database.
        40 um are split and leaf buffers over 10 um from their registers move
        to them; the ECO leaves the clock network alone (Specification,
        Clocking and Timing ECO).
-     - sign-off's clocks and slack checks of run route-8
+     - run route-9: no register clock pin over 60 ps at SS in the flow's
+       extraction before the ECO, and sign-off's clocks check

@@ -825,7 +825,12 @@ registers that launch the lookup, and the late lookup's set select,
 launched from gated flops about 80 ps after the queue's own registers,
 missed the queue count by 52.8 ps. These registers are clocked with the
 pipeline and hold their value by a select at D, with the free slot or the
-pop as its last input. Every port keeps its cycle-by-cycle behaviour.
+pop as its last input. The scheduler's request passes the skid's choice and
+then the slot's hold on its way to D, eight cells in all, and is the
+closest path to its budget: after the ECO of run route-9 the flow's report
+read -11.9 ps from ``sch_req_valid`` into the set select, and sign-off read
++1.35 ps of setup slack for the block. Every port keeps its cycle-by-cycle
+behaviour.
 
 The port registers are on the stock tree, with its clock network kept out of
 setup repair (below). A clock of their own, with taps by byte lane on a

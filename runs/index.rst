@@ -211,3 +211,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router)
      - not measured
      - `route-8 <route-8/record.rst>`__
+   * - route-9
+     - GDS, timing ECO, both sign-offs and own checks from an empty build folder; sign-off fails only the proof against the RTL
+     - -13.5 (flow, before the ECO); -11.9 (flow, after the ECO); +1.35 at sign-off
+     - -0.05 (flow); 0 at sign-off
+     - +7.0 at sign-off, FF
+     - 0
+     - 0 (router), DRC check of sign-off passed
+     - 15,234
+     - `route-9 <route-9/record.rst>`__
