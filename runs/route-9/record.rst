@@ -126,9 +126,16 @@ Of its 1,397 listed points, 218 differ, 70 have a register on one side
 only, 271 are undecided and 838 are unmatched, almost all in the check
 cache's update entries (``g_entry``, ``entry_seq``, ``entry_older``,
 ``entry_id``, ``entry_enable``) and in the request pipeline's queue and
-head registers. The netlist's register names of ``apply_mode`` (six bits
-for a three-bit register) and ``apply_entry`` are the same as in run
-route-7, whose proof passed, so the names alone do not explain it. Since
+head registers. The 70 registers on one side only are aliases of one
+net under two names: the RTL side takes the top level's wire
+(``cache_lookup_late_select[0]`` to ``[15]``, ``cache_hold_entry``,
+``check_cache.copy_check_entry``) and the netlist the submodule's
+(``request_pipeline.cache_lookup_late_select``,
+``request_pipeline.cache_hold_entry``, ``copy_engine.copy_check_entry``).
+Run route-7's proof, with the same netlist names and the same version of
+the command (1.6d), paired them and passed all seven items; here the
+``registers`` item fails, and the unmatched and differing registers lie
+behind the unpaired ones. Since
 route-7 the RTL changed in the check cache (commits 8021e4a and 0279e21)
 and in the request pipeline (commit 6d21aea). The equivalence check of the
 synthesized and final netlists and the gate-level bench passed. The cause is
