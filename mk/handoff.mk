@@ -22,7 +22,7 @@ handoff-inputs:
 	@for file in $(CHECK_ODB) $(CHECK_GDS); do \
 	  test -f $$file || { echo "handoff: $$file not found"; exit 1; }; \
 	  digest=$$(sha256sum < $$file | cut -d ' ' -f 1); \
-	  grep -q "\"$$file\": *\"$$digest\"" $(HANDOFF_SIGNOFF)/report.json || \
+	  grep -q "\"$${file#$(CURDIR)/}\": *\"$$digest\"" $(HANDOFF_SIGNOFF)/report.json || \
 	    { echo "handoff: $$file is not the file that sign-off read"; exit 1; }; \
 	done
 	@cmp -s $(HANDOFF)/iecc.gds $(CHECK_GDS) || { echo "handoff: $(HANDOFF)/iecc.gds is missing or differs from $(CHECK_GDS)"; exit 1; }

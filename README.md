@@ -10,65 +10,69 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-7/layout.png" width="175" alt="routed layout of run route-7">
+<img src="runs/route-9/layout.png" width="175" alt="routed layout of run route-9">
 
-The block is **not signed off**. Run route-7, one `make signoff` from a
-fresh clone of commit c2aece0 with an empty build folder, ran the flow and
-the timing ECO. The ECO's detailed routing stopped on DRT-1231 and was
-resumed by hand with the retry that commit 20b3060 adds. Both sign-offs then
-gave SIGNOFF FAIL (25 and 26 checks passed), on slack, clock slew and signal
-slew. The table gives the specification's targets against that run and, for
-timing, against runs route-6 and eco-4, which met it on an RTL that still
-deadlocked. `signoff/pending` lists every open item with its cause.
+The block is **not signed off**. Run route-9, one `make signoff` from a
+fresh clone of commit e999ccb with an empty build folder (fast-forwarded
+during the run to commit d7eb36b, whose later commits change only documents,
+run records and `signoff/pending`), ran the flow, the timing ECO, the
+hand-off views, both sign-offs and the own checks in 168 minutes. Both
+sign-offs gave SIGNOFF FAIL with one check failed, the proof against the RTL
+(`rtl`), for a cause not yet found; every other check passed (27 and 28).
+The own checks passed except the port registers against the
+specification's 30 ps. `signoff/pending` lists every open item with its
+cause.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -68.4 ps after the flow, -158.2 ps at sign-off on the ECO's result; +7.0 ps in eco-4 | runs route-7, eco-4 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-7 |
-| hold at SS and FF | slack >= 0 | -81.0 ps at FF after the ECO; +8.1 ps in eco-4 | runs route-7, eco-4 |
-| port registers | within 30 ps of their mean clock arrival | 36.4 ps at SS and 23.4 ps at FF in the own check; 21.2 ps at SS at global route with the port registers' own clock | runs route-7, trunk-1 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-7, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-7, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-7, bench run latency |
-| SLVT share | at most 32% of cells | 5.7% (5,296 of 92,431 cells) | run route-7 |
-| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-7 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-7 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-7 |
-| static IR drop | at most 3% (21 mV) per rail | 7.2 mV (1.03%) at TT, 70.4 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-7 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-7 |
-| size | about 50,000 placed cells | 92,431 placed cells in sign-off's count, 78,707 after synthesis, `CHECK_LINES` 32 | run route-7 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +1.35 ps at sign-off on the ECO's result (-11.9 ps in the flow's own report) | run route-9 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-9 |
+| hold at SS, TT and FF | slack >= 0 | +11.7 / +13.3 / +7.0 ps | run route-9 |
+| port registers | within 30 ps of their mean clock arrival | 39.3 ps at SS and 32.2 ps at FF in the own check (sign-off's bar of 45.45 ps passes at 36.0 ps) | run route-9 |
+| clock slew | 60 ps at TT | 51.2 ps | run route-9 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-9, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-9, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-9, bench run latency |
+| SLVT share | at most 32% of cells | 5.5% (5,086 of 92,116 cells) | run route-9 |
+| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-9 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-9 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-9 |
+| static IR drop | at most 3% (21 mV) per rail | VDD 6.7 mV (0.96%), VSS 7.9 mV (1.13%) at TT, 70.1 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-9 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-9 |
+| size | about 50,000 placed cells | 92,116 placed cells in sign-off's count, 78,998 after synthesis, `CHECK_LINES` 32 | run route-9 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-What is closed in run route-7: the gate-level bench, which hung in runs
-route-6 and eco-4 on a deadlock of the check cache that commit a49e60f
-fixed, and lock, placement, size, structure, design, crossings,
-equivalence, frozen, bench (16 of 16 runs), coverage (99.5% of lines,
-98.8% of branches), mutants (96.7%, 95.0% in control logic), grid, LVS,
-parasitics, corners, power, the proof against the RTL, IR drop, macros,
-exceptions, constrained, sdc, DRC, routing, goals and faults. DRC ran on 76
-of the die's 378 windows, which the command draws. The proof against the
-RTL rests on random simulation for 136 of 66,372 compare points (syndrome
-bits of the decoders). The own checks passed on the same netlist and GDS,
-and each failed on its fault copies, except the port registers at SS.
+What is closed in run route-9: slack in both modes at every corner, clock
+slew and port skew at sign-off's bar, signal slew, the gate-level bench
+(every run from every start), and lock, placement, size, structure,
+design, crossings, equivalence, frozen, bench (16 of 16 runs), coverage
+(99.5% of lines, 98.8% of branches), mutants (96.7%, 90.0% in control
+logic), grid, LVS, parasitics, corners, power, IR drop, macros, exceptions,
+constrained, sdc, DRC, routing, goals and faults. DRC ran on 76 of the
+die's 378 windows, which the command draws. The own checks passed on the
+same netlist and GDS, and each failed on its fault copies, except the port
+registers.
 
-What is open: setup and hold (the check cache's lookup paths, 21 to 23
-cells deep, missed by 68.4 ps after the flow, and the ECO then made timing
-worse, for a cause not yet found), clock and signal slew after the ECO, the port registers at SS, and two mutants that change no port. Since
-route-7 the RTL has two more deadlock fixes (commits 8021e4a and 0279e21,
-design review C8 and C9, with directed bench cases and the pipeline model),
-and the clock tree gives the port registers a clock of their own (commit
-08fe4b6, run trunk-1). No full run has used them yet.
+What is open: the proof against the RTL, which passed in run route-7 and
+fails in route-9 on registers of the check cache's update entries and the
+request pipeline's queue; the port registers against the specification's
+30 ps; mutant 110, which the C8 and C9 fixes moved out of reach of the bench
+run that covered it, and mutants 12 and 99, which change no port; the
+ECO's retries for violations that the router leaves, which did not clear
+the one violation of a test; and the bench's register-port race. No release
+run: there is no SIGNOFF PASS.
 
 `runs/signoff.csv` holds the figures of both sign-offs as
-`signoff run --record` wrote them, and `runs/route-7/record.rst`,
-`runs/trunk-1/record.rst`, `runs/route-6/record.rst` and
-`runs/eco-4/record.rst` give the reports behind them. The integration notes
-and the hand-off views cite run route-6. The block is about 1.8 times the
-planned size, mostly in the read tracker and the check-byte cache's
-control, the hold buffers and the clock tree.
+`signoff run --record` wrote them, and `runs/route-9/record.rst`,
+`runs/route-8/record.rst` (the port registers' own clock, which failed once
+routed), `runs/route-7/record.rst` and `runs/eco-4/record.rst` give the
+reports behind them. The integration notes and the hand-off views cite run
+route-9. The block is about 1.8 times the planned size, mostly in the read
+tracker and the check-byte cache's control, the hold buffers and the clock
+tree.
 
 ## Layout of the repository
 
@@ -101,9 +105,9 @@ The test command, which CI runs at every landing:
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
 the floorplan check with its fault copies. The function checks and the flow
-run side by side. `.ci/run` on a fresh clone of commit c7d7e35, with an empty
-HOME, passed in 10.2 minutes (mutants 489 s on six jobs), beside the hand-off
-views and two sign-off runs of another clone.
+run side by side. `.ci/run` on a fresh clone of commit d7eb36b, with an empty
+HOME, passed in 7.9 minutes; one on commit bae196b passed in 12.1 minutes
+(mutants 566 s on six jobs) beside the flow of run route-9 and an ECO test.
 
 The whole sign-off, outside CI:
 
