@@ -154,3 +154,14 @@ Layout
 ------
 
 .. image:: layout.png
+
+Hand-off reports
+----------------
+
+After the run, ``make handoff-reports HANDOFF_RUN=route-9`` on the same
+build folder wrote the port-group reports of both modes at SS, TT and FF and
+the drop report and map. It first refused the database, because it compared
+the absolute path with the relative one under which sign-off records the
+digest; commit b28cc05 compares the relative path, and with a report whose
+digest was altered the target still stops. The drop report gives 6.69 mV on
+``VDD`` and 7.88 mV on ``VSS``, as sign-off's ir check.
