@@ -1126,7 +1126,11 @@ database, netlist, parasitics and GDS of the variant.
 
 If the first pass still stops on DRT-1231, the stage is run again from the
 repaired database with the wires of the named pins' nets removed as well, up
-to four times.
+to four times. Violations that the router leaves after its last pass
+remove the wires of the signal nets that they name, and the router runs
+again, at most twice; in a test on run route-7's database one M3 spacing
+violation between a kept clock net and the grid came back in both rounds,
+and the stage stopped.
 
 The stage first ran to its end on run route-6 (run eco-3). Without the
 slew margin (run eco-4) it added 109 hold buffers, moved four port registers
