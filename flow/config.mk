@@ -31,7 +31,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # The stock adder map (FAx1, HAxp5) makes slow carry chains on this kit, so
 # adders are mapped by ABC with the rest of the logic.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+
+# State registers keep the RTL's encoding. Yosys recoded the check cache's
+# apply_mode (six codes in three bits) and the copy engine's
+# copy_check_entry to one-hot, and sign-off's proof against the RTL, which
+# pairs the netlist's registers with the RTL's, then failed on 1,056
+# registers behind them (run route-9). Without the recoding the same proof
+# passes on the synthesized netlist.
+export SYNTH_ARGS = -noabc -nofsm
 
 # Every register of the RTL is kept, so that the rtl check of sign-off can
 # pair the netlist with the RTL register by register. Yosys otherwise merges
