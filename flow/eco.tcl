@@ -157,6 +157,14 @@ foreach pin [slow_clock_pins $clock_slew_limit] {
 source $::env(IECC_FLOW_DIR)/clock_network.tcl
 clock_network_dont_touch 1 0
 log_cmd repair_design -slew_margin 0 -cap_margin 0 -verbose
+# Setup is repaired to 10 ps. Sign-off's worst path of run route-9, the late
+# lookup into the queue head's set select, met by 1.4 ps in the flow's
+# extraction as well, so a margin of zero left it alone. On route-9's
+# database the margin takes the worst slack before routing from +0.8 to
+# +10.5 ps with 33 resized cells. Buffer removal is left out, because at
+# this margin it crashed in its slew estimate (Resizer::stitchTrees).
+set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(SKIP_BUFFER_REMOVAL) 1
 # The repair can stop on a net whose global route it cannot rebuild
 # (RSZ-0074, on the ECO of run route-8 after 40 moves); the moves made up
 # to then stand, and hold repair follows.
