@@ -416,3 +416,17 @@ moderate findings with a failing case on a routed or placed database.
        Clocking and Timing ECO).
      - run route-9: no register clock pin over 60 ps at SS in the flow's
        extraction before the ECO, and sign-off's clocks check
+   * - C12
+     - Sign-off's proof against the RTL failed on the netlist of run route-9:
+       1,056 of 21,586 registers' next states differed, and 70 registers had
+       no partner. Synthesis had recoded two state registers to one-hot, the
+       check cache's ``apply_mode`` (six codes in three bits, six flops) and
+       the copy engine's ``copy_check_entry`` (three bits, eight flops), so
+       the netlist's ``apply_mode[0]`` was a different signal from the RTL's,
+       and the registers that these feed failed behind them.
+     - serious
+     - Synthesis keeps the RTL's state encoding (Specification,
+       Verification). The same proof on the synthesized netlist without the
+       recoding passed all seven items.
+     - the proof against the RTL on the synthesized netlist of commit
+       b81af67, and run route-10

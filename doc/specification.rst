@@ -1099,8 +1099,11 @@ The last setup, hold and slew misses are fixed on the routed database by a
 scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
 the flow's constraints and the parasitics that the flow's final report
 extracted, moves port registers as stated in Clocking, and
-repairs slew and capacitance without margin, setup with at most 100 moves on
-the worst endpoint, and hold with a margin of 10 ps. The parasitics are those
+repairs slew and capacitance without margin, setup to a margin of 10 ps with
+at most 100 moves on the worst endpoint, and hold with a margin of 10 ps.
+Without the setup margin the ECO of run route-9 left sign-off's worst path,
+the late lookup, at +1.35 ps. Buffer removal is left out of the setup repair,
+because with the margin it crashed on route-9's database. The parasitics are those
 of the routed wires, so the 20% slew margin of the flow's estimates does not
 apply. Nets that the repair creates have no parasitics in its session, so a
 buffer that it adds is judged without its wire. With the margin, 18 nets
@@ -1228,5 +1231,13 @@ of the routed GDS for shapes on M8, M9, V7 and V8, and each target that the
 command does not measure. The block is one flat level with no hardened
 partition, so its timing is complete at this level and no timing across a
 hierarchy is run. Timing is signed off in both modes at SS, TT and FF.
+
+Synthesis keeps every register of the RTL under its own name and in its own
+encoding, so that sign-off's proof against the RTL pairs the registers one to
+one. Yosys merges equal flops and recodes state registers unless told not to.
+Its one-hot recoding of the check cache's ``apply_mode`` and the copy
+engine's ``copy_check_entry`` made the proof fail on 1,056 registers in run
+route-9; run route-7's proof passed with the same recoding, for a reason not
+found.
 Figures in this specification that are not derived here are to be measured
 in the runs that their text names, and the results are kept in the run records.
