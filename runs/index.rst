@@ -220,3 +220,12 @@ corners and the flow's constraints, as their records say.
      - 0 (router), DRC check of sign-off passed
      - 15,234
      - `route-9 <route-9/record.rst>`__
+   * - route-10
+     - timing ECO's detailed routing from an empty build folder, ended in its first retry round; no sign-off
+     - -4.26 (flow, global route); -19.75 (flow, before the ECO)
+     - -0.01 (global route); -0.05 (before the ECO)
+     - +2.27 (global route); -4.4 (before the ECO, FF)
+     - 0
+     - 3 (router, before the ECO); 1 (ECO's router)
+     - 16,642 (synthesis)
+     - `route-10 <route-10/record.rst>`__

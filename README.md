@@ -56,13 +56,18 @@ die's 378 windows, which the command draws. The own checks passed on the
 same netlist and GDS, and each failed on its fault copies, except the port
 registers.
 
-What is open: the proof against the RTL, which passed in run route-7 and
-fails in route-9 on registers of the check cache's update entries and the
-request pipeline's queue; the port registers against the specification's
-30 ps; mutant 110, which the C8 and C9 fixes moved out of reach of the bench
-run that covered it, and mutants 12 and 99, which change no port; the
-ECO's retries for violations that the router leaves, which did not clear
-the one violation of a test; and the bench's register-port race. No release
+What is open: the proof against the RTL on a routed netlist. It failed in
+run route-9 because synthesis recoded two state registers to one-hot, and
+with the RTL's encoding kept (commit b81af67) it passes on the synthesized
+netlist. Run route-10, the first `make signoff` with that change, was ended
+in the timing ECO's routing with one router violation left, before any
+sign-off (`runs/route-10/record.rst`). Also open: the port registers
+against the specification's 30 ps; mutant 110, which the C8 and C9 fixes
+moved out of reach of the bench run that covered it, and mutants 12 and 99,
+which change no port; the ECO's retries for violations that the router
+leaves, which cleared neither the one violation of a test on route-7's
+database nor the one of route-10 (a signal wire against a VSS rail on M3);
+and the bench's register-port race. No release
 run: there is no SIGNOFF PASS.
 
 `runs/signoff.csv` holds the figures of both sign-offs as
