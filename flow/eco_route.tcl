@@ -124,19 +124,52 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
 # violation between a kept clock net and VDD stayed from the fifth pass to
 # the last. The wires of the signal nets named in the report are then
 # removed, and the router runs again from their guides, at most twice.
+#
+# Routing a removed net again from the same guide can put it back on the same
+# track beside the same supply shape: in run route-10 the violation between
+# net23318 and a VSS via-stack pad on M3 came back in the flow's routing, in
+# the ECO's first pass and in its first retry round. For each violation
+# against a supply net the round therefore adds a routing obstruction on its
+# layer, the violation's box grown by one track pitch on each side, so that
+# the signal wire must leave that track; the obstructions are removed again
+# before the database is written. Wires of other nets that cross such a box
+# are then violations of the round and are ripped up by the router itself.
 set violations [detailed_route_num_drvs]
+set keepouts {}
 for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set text [read $report]
+  close $report
   set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       dict set nets $name $net
     }
   }
-  close $report
   if {[dict size $nets] == 0} {
     break
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
+    set supply 0
+    foreach {source_match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isSpecial]} {
+        set supply 1
+      }
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {!$supply || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set grow [$layer getPitch]
+    set obstruction [odb::dbObstruction_create $block $layer \
+      [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    lappend keepouts $obstruction
+    utl::info FLW 958 "routing obstruction on $layer_name at ($x1, $y1) - ($x2, $y2) grown by [expr {double($grow) / $dbu}] um, beside a supply shape ($sources)"
   }
   dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
@@ -148,6 +181,10 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
   set violations [detailed_route_num_drvs]
 }
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+utl::info FLW 959 "[llength $keepouts] routing obstructions of the retry rounds removed"
 if {$violations > 0} {
   utl::error FLW 946 "detailed routing of the ECO left $violations violations"
 }
