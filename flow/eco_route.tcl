@@ -108,6 +108,51 @@ if {[file exists $::env(IECC_ECO_PINS)]} {
 }
 utl::info FLW 953 "wires of $released kept nets removed for pins without an access point in an earlier attempt"
 
+# violations that an earlier attempt left
+# Routed again from the same guide, a net tends to take the same track
+# beside the same supply shape (net23318 beside a VSS via-stack pad on M3 in
+# runs route-10 and route-11). The wires of the signal nets named in an
+# earlier attempt's violations are removed, and each violation against a
+# supply net gets a routing obstruction on its layer, its box grown by one
+# track pitch on each side, so that the signal wire must leave that track.
+# Wires of other nets that cross such a box become violations and are
+# ripped up by the router. The obstructions are removed before the database
+# is written.
+set keepouts {}
+set removed 0
+if {[file exists $::env(IECC_ECO_VIOLATIONS)]} {
+  set report [open $::env(IECC_ECO_VIOLATIONS)]
+  set text [read $report]
+  close $report
+  set dbu [$block getDbUnitsPerMicron]
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
+    set supply 0
+    foreach {source_match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 960 "net $name of an earlier attempt's violation is not in the database"
+      }
+      if {[$net isSpecial]} {
+        set supply 1
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {!$supply || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set grow [$layer getPitch]
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    utl::info FLW 962 "routing obstruction on $layer_name at ($x1, $y1) - ($x2, $y2) grown by [expr {double($grow) / $dbu}] um, beside a supply shape ($sources)"
+  }
+}
+utl::info FLW 961 "wires of $removed kept nets removed and [llength $keepouts] routing obstructions set for violations of an earlier attempt"
+
 # only the nets without wires, from the guides in the database
 # Every net that keeps its wire counts as routed, so the router leaves it in
 # its first three passes and moves it later only where it meets a violation.
@@ -119,57 +164,33 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
 
 # violations that the router could not clear
-# A violation between a kept wire and the grid can outlast every pass: in a
-# test of this stage on run route-7's routed database, one M3 spacing
-# violation between a kept clock net and VDD stayed from the fifth pass to
-# the last. The wires of the signal nets named in the report are then
-# removed, and the router runs again from their guides, at most twice.
-#
-# Routing a removed net again from the same guide can put it back on the same
-# track beside the same supply shape: in run route-10 the violation between
-# net23318 and a VSS via-stack pad on M3 came back in the flow's routing, in
-# the ECO's first pass and in its first retry round. For each violation
-# against a supply net the round therefore adds a routing obstruction on its
-# layer, the violation's box grown by one track pitch on each side, so that
-# the signal wire must leave that track; the obstructions are removed again
-# before the database is written. Wires of other nets that cross such a box
-# are then violations of the round and are ripped up by the router itself.
+# A violation between two signal wires can go once their wires are removed
+# and routed again from their guides, at most twice in this session. A
+# violation against a supply shape goes to a new attempt instead: the router
+# keeps its design between calls in one session and does not see an
+# obstruction added after its first call, and in run route-11 the violation
+# between net23318 and a VSS via-stack pad on M3 came back in the first round
+# with the obstruction of the new attempt already in the database.
 set violations [detailed_route_num_drvs]
-set keepouts {}
 for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
   set text [read $report]
   close $report
   set nets {}
+  set supply 0
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net isSpecial]} {
+      set supply 1
+    } elseif {[$net getWire] ne "NULL"} {
       dict set nets $name $net
     }
   }
-  if {[dict size $nets] == 0} {
+  if {$supply || [dict size $nets] == 0} {
     break
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-  foreach {match sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
-    set supply 0
-    foreach {source_match name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net isSpecial]} {
-        set supply 1
-      }
-    }
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {!$supply || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      continue
-    }
-    set grow [$layer getPitch]
-    set obstruction [odb::dbObstruction_create $block $layer \
-      [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
-      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
-    lappend keepouts $obstruction
-    utl::info FLW 958 "routing obstruction on $layer_name at ($x1, $y1) - ($x2, $y2) grown by [expr {double($grow) / $dbu}] um, beside a supply shape ($sources)"
   }
   dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
@@ -184,7 +205,7 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
 }
-utl::info FLW 959 "[llength $keepouts] routing obstructions of the retry rounds removed"
+utl::info FLW 959 "[llength $keepouts] routing obstructions of earlier attempts removed"
 if {$violations > 0} {
   utl::error FLW 946 "detailed routing of the ECO left $violations violations"
 }

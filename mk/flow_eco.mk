@@ -1,6 +1,8 @@
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/iecc/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/iecc/eco
 ECO_PINS := $(ECO_RESULTS)/pins_without_access.txt
+ECO_VIOLATIONS := $(ECO_RESULTS)/violations_left.rpt
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/iecc/eco
 ECO_INPUTS := $(ECO_RESULTS)/inputs.sha256
 
 # Detailed routing of the ECO runs alone, on 11 threads like the flow's.
@@ -29,15 +31,19 @@ $(ECO_INPUTS): eco-force
 $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	cp $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(FLOW_RESULTS)/$(file)) $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	rm -f $(ECO_PINS)
+	rm -f $(ECO_PINS) $(ECO_VIOLATIONS)
 	for attempt in 1 2 3 4; do \
-	  if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route IECC_ECO_PINS=$(ECO_PINS); then \
+	  if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	    IECC_ECO_PINS=$(ECO_PINS) IECC_ECO_VIOLATIONS=$(ECO_VIOLATIONS); then \
 	    break; \
 	  fi; \
 	  cp $(ECO_LOGS)/6_0_eco_route.log $(ECO_LOGS)/6_0_eco_route_$$attempt.log; \
 	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/6_0_eco_route.log > $(ECO_PINS).new; \
-	  if [ $$attempt = 4 ] || [ ! -s $(ECO_PINS).new ]; then exit 1; fi; \
+	  rm -f $(ECO_VIOLATIONS).new; \
+	  if grep -q 'FLW-0946' $(ECO_LOGS)/6_0_eco_route.log; then cp $(ECO_REPORTS)/6_0_eco_drc.rpt $(ECO_VIOLATIONS).new; fi; \
+	  if [ $$attempt = 4 ] || { [ ! -s $(ECO_PINS).new ] && [ ! -s $(ECO_VIOLATIONS).new ]; }; then exit 1; fi; \
 	  cat $(ECO_PINS).new >> $(ECO_PINS); \
+	  if [ -s $(ECO_VIOLATIONS).new ]; then cat $(ECO_VIOLATIONS).new >> $(ECO_VIOLATIONS); fi; \
 	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
