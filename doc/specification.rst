@@ -1129,19 +1129,24 @@ database, netlist, parasitics and GDS of the variant.
 
 If the first pass still stops on DRT-1231, the stage is run again from the
 repaired database with the wires of the named pins' nets removed as well, up
-to four times. Violations that the router leaves after its last pass
-remove the wires of the signal nets that they name, and the router runs
-again, at most twice. Routed again from the same guide, such a net tends to
-take the same track beside the same supply shape. In a test on run route-7's
-database one M3 spacing violation between a kept clock net and the grid came
-back in both rounds, and in run route-10 the violation between net23318 and
-a VSS via-stack pad on M3 came back in the ECO's first pass and its first
-round. Each violation against a supply net therefore also gets a routing
-obstruction on its layer for the rounds, the violation's box grown by one
-track pitch on each side, so that the signal wire must leave that track.
-Wires of other nets that cross the box become violations of the round and
-are ripped up by the router. The obstructions are removed before the
-database is written.
+to four times. Violations between signal wires that the router leaves
+after its last pass remove the wires of the nets that they name, and the
+router runs again in the same session, at most twice. A violation against a
+supply shape ends the attempt instead, and the next attempt reads its
+report. Routed again from the same guide, such a net tends to take the same
+track beside the same supply shape. In a test on run route-7's database one
+M3 spacing violation between a kept clock net and the grid came back in both
+rounds, and in runs route-10 and route-11 the violation between net23318 and
+a VSS via-stack pad on M3 came back in the ECO's first pass and in every
+round. The next attempt therefore removes the wires of the signal nets named
+in the earlier report and, for each violation against a supply net, sets a
+routing obstruction on its layer, the violation's box grown by one track
+pitch on each side, so that the signal wire must leave that track. This
+happens before the first pass, because the router keeps its design between
+calls in one session and does not see an obstruction added after its first
+call (run route-11). Wires of other nets that cross the box become
+violations and are ripped up by the router. The obstructions are removed
+before the database is written.
 
 The stage first ran to its end on run route-6 (run eco-3). Without the
 slew margin (run eco-4) it added 109 hold buffers, moved four port registers
