@@ -355,9 +355,12 @@ moderate findings with a failing case on a routed or placed database.
      - A late read may take as its victim a way that only its own first pin
        holds, and the pin moves to the spare's line (Specification, Ordering
        rules).
-     - bench run ``copy_writebacks`` with seed 9, which hung before the fix
-       (200 of 200 seeds pass after it), the pipeline model, and
-       sign-off's gate-level bench of run route-7
+     - bench run ``copy_writebacks``, whose last copy makes the case with
+       the late read's own line in way 1 and in way 0 and hangs on the RTL
+       without the rule for either way, the pipeline model, and sign-off's
+       gate-level bench of run route-7. Seed 9 of that run hung before the
+       fix (200 of 200 seeds pass after it), but its random traffic no
+       longer reaches the case since the fixes of C8 and C9.
    * - C8
      - The same deadlock for late writes, found by the pipeline model with
        the late lookup. A write that may go to the spare holds its update

@@ -377,7 +377,10 @@ lookup of S misses, and both ways are pinned, one by the late read itself and
 one by the read behind it, which captures only after the late read has
 issued. The shortest trace starts with R retired, and one through a running
 copy has the same shape. With the fix the late read evicts its own first
-line. The bench run ``copy_writebacks`` with seed 9 hung this way.
+line. The bench run ``copy_writebacks`` with seed 9 hung this way before
+the fix. The last copy of that run makes the case twice, with the late read's
+own line in way 1 and then in way 0, and hangs this way without the fix for
+either way.
 
 Retargeted write held by its own entry (pipeline, BROKEN 5). R is retired.
 W(R.0) misses the row's line and allocates it, and its entry there is held

@@ -477,7 +477,7 @@ allocated and pinned, until the first write-back has left the buffer. The
 engine waits only for the PHY to take commands and write beats and to return
 fill data, never for a lookup, so the queue cannot deadlock.
 
-The run ``copy_writebacks`` retires two rows while both ways of every set
+The run ``copy_writebacks`` first retires two rows while both ways of every set
 that their own and their spare's check lines map to are dirty, with reads
 and writes of the row during the copy. The first copy burst then needs two
 write-backs back to back before both of its lines can be filled. In the first
@@ -597,8 +597,10 @@ and the RTL implements them unless noted.
   has issued. The late read may therefore take as its victim a way whose
   line is held by its own pin alone (one read pin, no pending fill, no
   update entry), and its pin moves to the spare's line in that way. Before
-  this rule the bench run ``copy_writebacks`` deadlocked on 12 of 200 seeds
-  (seed 9 is one of them, and the bench runs it).
+  this rule the bench run ``copy_writebacks`` deadlocked on 12 of 200 seeds.
+  Since the fixes of design review C8 and C9 its random traffic no longer
+  reaches the case, so the run ends with a copy that makes it on purpose,
+  once with the late read's own line in way 1 of its set and once in way 0.
 - A late write holds its update entry on the first line from cycle 2 until
   its late lookup, and meets the same case. A retargeted write (a write of a
   retired row) moves that entry to the spare's word with the lookup, so the
@@ -1221,9 +1223,17 @@ PHY does and checks the memory contents in all runs. A run is chosen with
    * - ``copy_writebacks``
      - two row copies whose row and spare lines miss in sets with both ways
        dirty, a slow PHY, reads and writes of the row during the copy, with
-       seed 9, whose traffic reaches the late lookup's own-pin case
+       seed 9. A third copy follows with a PHY latency of 40 cycles. In
+       groups 0 and 1 of its row, whose row and spare lines share a set, the
+       other line of the set evicts the spare's line, and then a read of the
+       row below the copy pointer is followed at once by a read of that other
+       line. The row's line is in way 1 of set 0 and in way 0 of set 1
+       (design review C7).
      - reads, the spare row and every check line, one write-back of each
-       dirty line ahead of its next fill
+       dirty line ahead of its next fill. For each late read, a single fill
+       of the spare's line and none of the row's or the other line, so that
+       the late lookup evicted the line held only by its own pin, and no
+       watchdog timeout
 
 The ordering rules are model-checked in Murphi in one model of the messages and
 one of the request pipeline cycle by cycle, before the check cache, read

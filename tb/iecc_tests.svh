@@ -1497,6 +1497,8 @@ task automatic test_copy_writebacks();
   // row and spare in sets of their own, with random back-pressure on write data and commands
   copy_behind_dirty_sets(23'h00_0B46, 8'h2B, 0, 0, 25, 85, 60);
 
+  late_reads_on_own_pin();
+
   check_registers();
 endtask
 
@@ -1723,3 +1725,133 @@ endtask
 function automatic int cycles_from(int reference, realtime moment);
   return $rtoi((moment - command_history[reference].issued_at) / period_ns + 0.5);
 endfunction
+
+// wait_reads misses a read that the scheduler model holds at the port, so short runs of reads are counted out
+task automatic wait_reads_done(int total, int limit = 20000);
+  int waited = 0;
+  while (reads_completed < total && waited < limit) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (reads_completed < total) fail($sformatf("%0d reads completed after %0d cycles, expected %0d", reads_completed,
+                                              waited, total));
+endtask
+
+// A read of the row under copy, below the copy pointer, hits the row's line in the set that it shares with the
+// spare's line, and a read accepted in the next cycle pins the other way. The late lookup of the spare's line can
+// then only take the row's line, which the late read's own pin holds.
+task automatic late_reads_on_own_pin();
+  row_t row = 23'h00_0C50;
+  logic [7:0] index = 8'h24;
+  row_t spare = spare_row(SPARE_BASE_ROW, index);
+  row_t started;
+  int others [2];
+  int waited = 0;
+
+  for (int k = 0; k < 32; k++) preload_burst(row_address(row, 5'(k)), random_burst());
+  for (int g = 0; g < 2; g++) begin
+    others[g] = int'(line_of(row_address(row, 5'(8 * g)))) + 1024;
+    for (int w = 0; w < 8; w++) preload_burst(line_address(others[g], w), random_burst());
+  end
+
+  // The row's groups 0 and 1 map to sets 0 and 1, which nothing earlier in the run uses except line 3801 in way 0
+  // of set 1 (this read places it there otherwise). The copy fills the spare's line ahead of the row's, so the row's
+  // line goes to way 1 of set 0 and to way 0 of set 1. Other traffic in these sets before the copy would move it.
+  read_burst(line_address('h3801, 0));
+  wait_quiet();
+
+  write_register(REG_NEXT_SPARE, {24'd0, index});
+  phy_latency = 40;
+  keep_history = 1;
+  command_history.delete();
+  write_register(REG_RETIRE_ROW, {9'd0, row});
+  if (!model.active_spare(started) || started != spare) begin
+    fail($sformatf("model started no copy of row %h to spare %h", row, spare));
+    return;
+  end
+
+  for (int g = 0; g < 2; g++) begin
+    addr_t row_line = check_address(CHECK_BASE_VALUE, line_of(row_address(row, 5'(8 * g))));
+    addr_t spare_line = check_address(CHECK_BASE_VALUE, line_of(row_address(spare, 5'(8 * g))));
+    addr_t other_line = check_address(CHECK_BASE_VALUE, 25'(others[g]));
+    addr_t late_address = row_address(row, 5'(8 * g + 3));
+    int next_burst = 0;
+    int mark;
+    int late_read;
+    int younger_read;
+    int spare_fill;
+
+    // group copied, spare's line filled first
+    waited = 0;
+    while (count_commands(1, row_address(spare, 5'(8 * g + 8))) == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (first_command(0, spare_line) < 0 || first_command(0, row_line) < first_command(0, spare_line))
+      fail($sformatf("group %0d of row %h: spare line filled at command %0d and row line at %0d, spare expected first",
+                     g, row, first_command(0, spare_line), first_command(0, row_line)));
+
+    // the other line of the set evicts the dirty spare line
+    mark = command_history.size();
+    read_burst(line_address(others[g], 0));
+    wait_reads_done(reads_completed + 1);
+    if (count_commands(1, spare_line, mark) != 1)
+      fail($sformatf("the spare's line %h was written back %0d times by the read of line %h, expected once", spare_line,
+                     count_commands(1, spare_line, mark), others[g]));
+
+    // Start right after a copy read has gone out. The engine then waits for its data, so no copy entry or copy read
+    // takes cycle 1 between the two reads below.
+    while (next_burst < 32 && count_commands(0, row_address(row, 5'(next_burst))) != 0) next_burst++;
+    waited = 0;
+    while (next_burst < 32 && count_commands(0, row_address(row, 5'(next_burst))) == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (next_burst == 32 || waited == 4000)
+      fail($sformatf("no copy read of row %h went out after burst %0d before the late read", row, next_burst - 1));
+
+    mark = command_history.size();
+    read_burst(late_address);
+    read_burst(line_address(others[g], 5));
+    wait_reads_done(reads_completed + 2);
+
+    // the late lookup missed the spare's line and evicted the row's line, while the read behind it kept its way
+    late_read = first_command(0, row_address(spare, 5'(8 * g + 3)), mark - 1);
+    younger_read = first_command(0, line_address(others[g], 5), mark - 1);
+    spare_fill = first_command(0, spare_line, mark - 1);
+    $display("%0t late read of %h at copy burst %0d: commands %0d (spare line fill %0d, read behind it %0d)", $time,
+             late_address, next_burst, late_read - mark, spare_fill - mark, younger_read - mark);
+    if (late_read < 0 || younger_read < late_read)
+      fail($sformatf("late read of %h issued at command %0d and the read behind it at %0d", late_address,
+                     late_read - mark, younger_read - mark));
+    if (count_commands(0, spare_line, mark) != 1 || count_commands(0, row_line, mark) != 0
+        || count_commands(0, other_line, mark) != 0)
+      fail($sformatf("fills after the late read of %h: spare line %0d, row line %0d, other line %0d, expected 1, 0, 0",
+                     late_address, count_commands(0, spare_line, mark), count_commands(0, row_line, mark),
+                     count_commands(0, other_line, mark)));
+  end
+
+  waited = 0;
+  while (model.copy_active.size() != 0 && waited < 40000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (model.copy_active.size() != 0) begin
+    fail($sformatf("copy of row %h still running %0d cycles after the late reads", row, waited));
+    finish_run();
+  end
+  wait_quiet(200);
+  keep_history = 0;
+  phy_latency = 6;
+
+  for (int k = 0; k < 32; k++) read_burst(row_address(row, 5'(k)));
+  foreach (others[g]) read_burst(line_address(others[g], 5));
+  wait_quiet();
+  flush_cache();
+  compare_dram();
+  check_table_set(set_of_row(row));
+  check_register(REG_NEXT_SPARE);
+  check_log(1);
+  check_irq();
+  clear_irq(7'h7F);
+endtask
