@@ -89,8 +89,20 @@ for {set index 0} {$index < [llength $ungated]} {incr index} {
     }
   }
 }
+# Only nets that feed no buffer are leaves. A register hung on a net of the
+# trunk sees the slew of a long wire (run route-11: 74.7 ps at TT on
+# command_arbiter.skid_addr[8], moved to clknet_5_26_0_clk_regs).
 set leaves {}
 foreach net [lrange $ungated 1 end] {
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
+    }
+  }
+  if {$trunk} {
+    continue
+  }
   set driver [iecc_driver $net]
   dict set leaves [$net getName] [list $net $driver [iecc_output_arrival $driver] 0]
 }
