@@ -870,8 +870,8 @@ parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
 of the mean, at most three registers a leaf. A leaf is a net of the
 register tree that feeds no buffer. In run route-11 the ECO also took trunk
 nets as targets, and 21 of its 73 moves went to them. Their added load gave
-74.7 ps of clock slew at TT, and the leaves below them came late, so that
-sign-off found 33 hold misses at FF. A gated port register stays
+74.7 ps of clock slew at TT, and sign-off found 33 hold misses at FF, the
+worst of them captured below such a net. A gated port register stays
 under its clock gate. The ECO does not move clock buffers: in run route-7
 the ten leaf buffers that it moved to the middle of their registers were
 routed again with detours (one input net grew from 14 to 181 um of wire),
