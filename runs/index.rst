@@ -229,3 +229,12 @@ corners and the flow's constraints, as their records say.
      - 3 (router, before the ECO); 1 (ECO's router)
      - 16,642 (synthesis)
      - `route-10 <route-10/record.rst>`__
+   * - route-11
+     - make signoff to both sign-offs (restarted in the ECO's routing); SIGNOFF FAIL on slack and clocks
+     - -7.16 (sign-off, ECO's result)
+     - -0.02 (sign-off)
+     - -10.2 (sign-off, FF)
+     - 0
+     - 0 (ECO's router; 3 in the flow's routing)
+     - 15,261 (routed)
+     - `route-11 <route-11/record.rst>`__
