@@ -432,5 +432,5 @@ moderate findings with a failing case on a routed or placed database.
        Verification). The same proof on the synthesized netlist without the
        recoding passed all seven items.
      - the proof against the RTL on the synthesized netlist of commit
-       b81af67; not yet run on a routed netlist, since run route-10 ended
-       in the ECO's routing before sign-off
+       b81af67, and on the routed netlist of run route-11 (7 of 7 items in
+       both sign-off configurations)
