@@ -434,3 +434,26 @@ moderate findings with a failing case on a routed or placed database.
      - the proof against the RTL on the synthesized netlist of commit
        b81af67, and on the routed netlist of run route-11 (7 of 7 items in
        both sign-off configurations)
+   * - C13
+     - The timing ECO moved late port registers onto nets of the register
+       tree's trunk as well as onto leaves. In run route-11, 21 of its 73
+       moves went to ``clknet_5_*`` nets. Sign-off then found 74.7 ps of
+       clock slew at TT on a moved register, 33 hold misses at FF down to
+       -10.2 ps with the worst captured below such a net, and 2 port
+       registers over its bar of 45.45 ps.
+     - serious
+     - The ECO takes only nets that feed no buffer as targets (Specification,
+       Clocking). On route-11's database the repair then makes 55 moves, all
+       to leaves.
+     - not yet covered: the fixed repair has not been routed or signed off
+   * - C14
+     - The ECO's retry set routing obstructions between two calls of the
+       router in one session, which the router does not read again, so the
+       violation between ``net23318`` and a VSS pad on M3 came back in every
+       round of run route-11.
+     - moderate
+     - A violation against a supply shape ends the attempt, and the next
+       attempt sets the obstruction before its first pass (Specification,
+       Timing ECO).
+     - run route-11, whose next attempt routed clean, started by hand with
+       the stopped attempt's report
