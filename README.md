@@ -10,74 +10,74 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-9/layout.png" width="175" alt="routed layout of run route-9">
+<img src="runs/route-11/layout.png" width="175" alt="routed layout of run route-11">
 
-The block is **not signed off**. Run route-9, one `make signoff` from a
-fresh clone of commit e999ccb with an empty build folder (fast-forwarded
-during the run to commit d7eb36b, whose later commits change only documents,
-run records and `signoff/pending`), ran the flow, the timing ECO, the
-hand-off views, both sign-offs and the own checks in 168 minutes. Both
-sign-offs gave SIGNOFF FAIL with one check failed, the proof against the RTL
-(`rtl`), for a cause not yet found; every other check passed (27 and 28).
-The own checks passed except the port registers against the
+The block is **not signed off**. Run route-11, `make signoff` from a fresh
+clone of commit 5e69aa7 with an empty build folder, ran the flow, the timing
+ECO, the hand-off views, both sign-offs and the own checks. It was stopped
+once in the ECO's routing and started again on commit 9a2710f, which changes
+only the ECO's routing; that restart was given the stopped attempt's
+violation report by hand (`runs/route-11/record.rst`). Both sign-offs gave
+SIGNOFF FAIL with two checks failed, slack and clocks (26 and 27 passed).
+The misses trace to the ECO, which moved port registers onto trunk nets of
+the clock tree; commit 8b15f89 keeps those moves on leaves and has not yet
+been routed. The own checks passed except the port registers against the
 specification's 30 ps. `signoff/pending` lists every open item with its
-cause.
+cause. Run route-9, on an earlier netlist, met slack and clocks and failed
+only the proof against the RTL; its figures are given where they differ.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +1.35 ps at sign-off on the ECO's result (-11.9 ps in the flow's own report) | run route-9 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-9 |
-| hold at SS, TT and FF | slack >= 0 | +11.7 / +13.3 / +7.0 ps | run route-9 |
-| port registers | within 30 ps of their mean clock arrival | 39.3 ps at SS and 32.2 ps at FF in the own check (sign-off's bar of 45.45 ps passes at 36.0 ps) | run route-9 |
-| clock slew | 60 ps at TT | 51.2 ps | run route-9 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-9, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-9, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-9, bench run latency |
-| SLVT share | at most 32% of cells | 5.5% (5,086 of 92,116 cells) | run route-9 |
-| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-9 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-9 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-9 |
-| static IR drop | at most 3% (21 mV) per rail | VDD 6.7 mV (0.96%), VSS 7.9 mV (1.13%) at TT, 70.1 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-9 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-9 |
-| size | about 50,000 placed cells | 92,116 placed cells in sign-off's count, 78,998 after synthesis, `CHECK_LINES` 32 | run route-9 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -7.16 ps at sign-off on 5 clock-gate enables (route-9: +1.35 ps) | run route-11 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-11 |
+| hold at SS, TT and FF | slack >= 0 | +12.2 / -1.7 / -10.2 ps (route-9: +11.7 / +13.3 / +7.0 ps) | run route-11 |
+| port registers | within 30 ps of their mean clock arrival | 73.0 ps at SS and 57.5 ps at FF in the own check, 60.5 ps at SS in sign-off against its bar of 45.45 ps (best: 36.4 ps at SS, run route-7) | run route-11 |
+| clock slew | 60 ps at TT | 74.7 ps on 3 pins (route-9: 51.2 ps) | run route-11 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-11, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-11, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-11, bench run latency |
+| SLVT share | at most 32% of cells | 4.9% (4,580 of 92,684 cells) | run route-11 |
+| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-11 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-11 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-11 |
+| static IR drop | at most 3% (21 mV) per rail | VDD 7.7 mV (1.11%), VSS 12.8 mV (1.82%) at TT, 70.2 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-11 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-11 |
+| size | about 50,000 placed cells | 92,684 placed cells in sign-off's count, 78,860 after synthesis, `CHECK_LINES` 32 | run route-11 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-What is closed in run route-9: slack in both modes at every corner, clock
-slew and port skew at sign-off's bar, signal slew, the gate-level bench
-(every run from every start), and lock, placement, size, structure,
-design, crossings, equivalence, frozen, bench (16 of 16 runs), coverage
-(99.5% of lines, 98.8% of branches), mutants (96.7%, 90.0% in control
-logic), grid, LVS, parasitics, corners, power, IR drop, macros, exceptions,
-constrained, sdc, DRC, routing, goals and faults. DRC ran on 76 of the
-die's 378 windows, which the command draws. The own checks passed on the
-same netlist and GDS, and each failed on its fault copies, except the port
-registers.
+What is closed in run route-11: the proof against the RTL on the routed
+netlist (design review C12), the ECO's routing to zero violations, signal
+slew, the gate-level bench (every run from every start), and lock,
+placement, size, structure, design, crossings, equivalence, frozen, bench
+(16 of 16 runs), coverage (99.5% of lines, 98.8% of branches), mutants
+(96.7%, 90.0% in control logic), grid, LVS, parasitics, corners, power, IR
+drop, macros, exceptions, constrained, sdc, DRC, routing, electrical, goals
+and faults. DRC ran on 76 of the die's 378 windows, which the command draws.
+The own checks passed on the same netlist and GDS, and each failed on its
+fault copies, except the port registers.
 
-What is open: the proof against the RTL on a routed netlist. It failed in
-run route-9 because synthesis recoded two state registers to one-hot, and
-with the RTL's encoding kept (commit b81af67) it passes on the synthesized
-netlist. Run route-10, the first `make signoff` with that change, was ended
-in the timing ECO's routing with one router violation left, before any
-sign-off (`runs/route-10/record.rst`). Also open: the port registers
-against the specification's 30 ps; mutant 110, which the C8 and C9 fixes
-moved out of reach of the bench run that covered it, and mutants 12 and 99,
-which change no port; the ECO's retries for violations that the router
-leaves, which cleared neither the one violation of a test on route-7's
-database nor the one of route-10 (a signal wire against a VSS rail on M3);
-and the bench's register-port race. No release
-run: there is no SIGNOFF PASS.
+What is open: setup and hold (slack) and clock slew and port skew at
+sign-off's bar (clocks) on route-11's ECO result, whose cause and fix are
+in design review C13; the port registers against the specification's 30
+ps; the ECO's two routing attempts in one uninterrupted `make signoff`;
+mutants 12 and 99, which change no port; and the bench's register-port
+race. Mutant 110, a survivor in route-11, is caught by the bench run
+`copy_writebacks` since commit 809c889 (sign-off's mutant check on the
+bench of that commit, outside a `make signoff`: 96.7%, 95.0% in control
+logic). No release
+run: there is no SIGNOFF PASS, and route-11 was not one uninterrupted run.
 
-`runs/signoff.csv` holds the figures of both sign-offs as
-`signoff run --record` wrote them, and `runs/route-9/record.rst`,
-`runs/route-8/record.rst` (the port registers' own clock, which failed once
-routed), `runs/route-7/record.rst` and `runs/eco-4/record.rst` give the
-reports behind them. The integration notes and the hand-off views cite run
-route-9. The block is about 1.8 times the planned size, mostly in the read
-tracker and the check-byte cache's control, the hold buffers and the clock
-tree.
+`runs/signoff.csv` holds the figures of both sign-offs of run route-11 as
+`signoff run --record` wrote them, and `runs/route-11/record.rst`,
+`runs/route-9/record.rst`, `runs/route-8/record.rst` (the port registers'
+own clock, which failed once routed), `runs/route-7/record.rst` and
+`runs/eco-4/record.rst` give the reports behind them. The integration notes
+and the hand-off views cite run route-9. The block is about 1.8 times the
+planned size, mostly in the read tracker and the check-byte cache's
+control, the hold buffers and the clock tree.
 
 ## Layout of the repository
 
