@@ -65,9 +65,9 @@ in design review C13; the port registers against the specification's 30
 ps; the ECO's two routing attempts in one uninterrupted `make signoff`;
 mutants 12 and 99, which change no port; and the bench's register-port
 race. Mutant 110, a survivor in route-11, is caught by the bench run
-`copy_writebacks` since commit 809c889 (sign-off's mutant check on the
-bench of that commit, outside a `make signoff`: 96.7%, 95.0% in control
-logic). No release
+`copy_writebacks` since commit 809c889 (sign-off's mutant check in a dry
+run of `.ci/run` on commit 2a06d19: 96.7%, 95.0% in control logic, outside a
+`make signoff`). No release
 run: there is no SIGNOFF PASS, and route-11 was not one uninterrupted run.
 
 `runs/signoff.csv` holds the figures of both sign-offs of run route-11 as
@@ -110,9 +110,9 @@ The test command, which CI runs at every landing:
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
 the floorplan check with its fault copies. The function checks and the flow
-run side by side. `.ci/run` on a fresh clone of commit d7eb36b, with an empty
-HOME, passed in 7.9 minutes; one on commit bae196b passed in 12.1 minutes
-(mutants 566 s on six jobs) beside the flow of run route-9 and an ECO test.
+run side by side. `.ci/run` on a fresh clone of commit 2a06d19, with an
+empty HOME, passed in 9.2 minutes (mutants 446 s on six jobs) while the
+machine was otherwise idle.
 
 The whole sign-off, outside CI:
 
