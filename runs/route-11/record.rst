@@ -154,7 +154,7 @@ which had gained three moved registers and drives 35.1 fF, and its leaf
      12    9.4832    0.0142    0.0701    0.3113 ^ clkbuf_leaf_61_clk_regs/Y (BUFx12_ASAP7_75t_L)
                                        -0.0102   slack (VIOLATED)
 
-The fix (commit 8b15f89) takes only nets that feed no buffer as targets.
+The fix (commit 679fdb5) takes only nets that feed no buffer as targets.
 On this run's routed database the repair then makes 55 moves, every one to
 a leaf, and leaves 573 nets to the router. Its routing and sign-off were not
 run. The spread of the port registers before the ECO (66.8 ps at SS, 36.7

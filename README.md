@@ -20,7 +20,7 @@ only the ECO's routing; that restart was given the stopped attempt's
 violation report by hand (`runs/route-11/record.rst`). Both sign-offs gave
 SIGNOFF FAIL with two checks failed, slack and clocks (26 and 27 passed).
 The misses trace to the ECO, which moved port registers onto trunk nets of
-the clock tree; commit 8b15f89 keeps those moves on leaves and has not yet
+the clock tree; commit 679fdb5 keeps those moves on leaves and has not yet
 been routed. The own checks passed except the port registers against the
 specification's 30 ps. `signoff/pending` lists every open item with its
 cause. Run route-9, on an earlier netlist, met slack and clocks and failed
