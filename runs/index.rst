@@ -238,3 +238,12 @@ corners and the flow's constraints, as their records say.
      - 0 (ECO's router; 3 in the flow's routing)
      - 15,261 (routed)
      - `route-11 <route-11/record.rst>`__
+   * - route-12
+     - make signoff from an empty build folder, run to its end; the release run of 1.0; SIGNOFF FAIL on slack and clocks
+     - -4.89 (sign-off, ECO's result)
+     - -0.01 (sign-off)
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (ECO's router, third attempt; 3 in the flow's routing)
+     - 15,261 (routed)
+     - `route-12 <route-12/record.rst>`__

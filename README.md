@@ -3,81 +3,80 @@
 `iecc` sits between a memory controller's scheduler and its PHY-side port and
 moves one 256-bit beat per cycle in each direction at 1.1 GHz. Every 64-bit
 lane is protected by a (72,64) SEC-DED code whose check bytes are kept in a
-carved-out DRAM region and cached in a 64-line check-byte cache. Read data
+carved-out DRAM region and cached in a 32-line check-byte cache. Read data
 waits in a hold buffer for its check word and is corrected on its way out.
 Rows that collect too many errors are copied to spare rows and remapped
 through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-11/layout.png" width="175" alt="routed layout of run route-11">
+<img src="runs/route-12/layout.png" width="175" alt="routed layout of run route-12">
 
-The block is **not signed off**. Run route-11, `make signoff` from a fresh
-clone of commit 5e69aa7 with an empty build folder, ran the flow, the timing
-ECO, the hand-off views, both sign-offs and the own checks. It was stopped
-once in the ECO's routing and started again on commit 9a2710f, which changes
-only the ECO's routing; that restart was given the stopped attempt's
-violation report by hand (`runs/route-11/record.rst`). Both sign-offs gave
-SIGNOFF FAIL with two checks failed, slack and clocks (26 and 27 passed).
-The misses trace to the ECO, which moved port registers onto trunk nets of
-the clock tree; commit 679fdb5 keeps those moves on leaves and has not yet
-been routed. The own checks passed except the port registers against the
+Release 1.0 is the design at commit e939a70, built by run route-12: one
+`make signoff` from a fresh clone with an empty build folder, run to its end
+without a stop or a change by hand (`runs/route-12/record.rst`). The commits
+after e939a70 change only the README, `doc/`, `runs/` and `signoff/pending`.
+
+The block is **not signed off**. Both sign-offs of run route-12 gave SIGNOFF
+FAIL with two checks failed, each by a few picoseconds: slack (setup at
+-4.89 ps at SS on five clock-gate enables) and clocks (two of 1,225 port
+registers 46.0 ps from their mean at SS, against sign-off's bar of 45.45
+ps). Every other check of sign-off passed (26 in the design's sign-off, 27
+in the ECO's). The own checks passed except the port registers against the
 specification's 30 ps. `signoff/pending` lists every open item with its
-cause. Run route-9, on an earlier netlist, met slack and clocks and failed
-only the proof against the RTL; its figures are given where they differ.
+best figure and cause.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -7.16 ps at sign-off on 5 clock-gate enables (route-9: +1.35 ps) | run route-11 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-11 |
-| hold at SS, TT and FF | slack >= 0 | +12.2 / -1.7 / -10.2 ps (route-9: +11.7 / +13.3 / +7.0 ps) | run route-11 |
-| port registers | within 30 ps of their mean clock arrival | 73.0 ps at SS and 57.5 ps at FF in the own check, 60.5 ps at SS in sign-off against its bar of 45.45 ps (best: 36.4 ps at SS, run route-7) | run route-11 |
-| clock slew | 60 ps at TT | 74.7 ps on 3 pins (route-9: 51.2 ps) | run route-11 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-11, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-11, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-11, bench run latency |
-| SLVT share | at most 32% of cells | 4.9% (4,580 of 92,684 cells) | run route-11 |
-| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-11 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-11 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-11 |
-| static IR drop | at most 3% (21 mV) per rail | VDD 7.7 mV (1.11%), VSS 12.8 mV (1.82%) at TT, 70.2 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-11 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-11 |
-| size | about 50,000 placed cells | 92,684 placed cells in sign-off's count, 78,860 after synthesis, `CHECK_LINES` 32 | run route-11 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -4.89 ps on 5 clock-gate enables (best: +1.35 ps, run route-9) | run route-12 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-12 |
+| hold at SS, TT and FF | slack >= 0 | +19.1 / +13.6 / +8.2 ps | run route-12 |
+| port registers | within 30 ps of their mean clock arrival | 56.4 ps at SS and 42.3 ps at FF in the own check; 46.0 / 39.3 / 35.7 ps at SS / TT / FF in sign-off against its bar of 45.45 ps (best: 36.4 ps at SS, run route-7) | run route-12 |
+| clock slew | 60 ps at TT | 51.7 ps | run route-12 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-12, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-12, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-12, bench run latency |
+| SLVT share | at most 32% of cells | 4.9% (4,580 of 92,684 cells) | run route-12 |
+| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-12 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-12 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-12 |
+| static IR drop | at most 3% (21 mV) per rail | VDD 7.7 mV (1.11%), VSS 12.8 mV (1.82%) at TT, 70.2 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-12 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-12 |
+| size | about 50,000 placed cells | 92,684 placed cells in sign-off's count, 78,860 after synthesis, `CHECK_LINES` 32 | run route-12 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it.
 
-What is closed in run route-11: the proof against the RTL on the routed
-netlist (design review C12), the ECO's routing to zero violations, signal
-slew, the gate-level bench (every run from every start), and lock,
-placement, size, structure, design, crossings, equivalence, frozen, bench
-(16 of 16 runs), coverage (99.5% of lines, 98.8% of branches), mutants
-(96.7%, 90.0% in control logic), grid, LVS, parasitics, corners, power, IR
-drop, macros, exceptions, constrained, sdc, DRC, routing, electrical, goals
-and faults. DRC ran on 76 of the die's 378 windows, which the command draws.
-The own checks passed on the same netlist and GDS, and each failed on its
-fault copies, except the port registers.
+What is closed in run route-12: hold at every corner and clock slew (the
+ECO now moves port registers onto leaf nets only, design review C13), the
+ECO's routing to zero violations within one `make signoff` (three
+attempts, the last two with routing obstructions beside a VSS via stack),
+the proof against the RTL on the routed netlist, the gate-level bench (every
+run from every start), and lock, placement, size, structure, design,
+crossings, equivalence, frozen, bench (16 of 16 runs), coverage (99.5% of
+lines, 98.8% of branches), mutants (96.7%, 95.0% in control logic), grid,
+LVS, parasitics, corners, power, IR drop, macros, exceptions, constrained,
+sdc, DRC, routing, electrical, goals and faults. DRC ran on 76 of the die's
+378 windows, which the command draws. The own checks passed on the same
+netlist and GDS, and each failed on its fault copies, except the port
+registers.
 
-What is open: setup and hold (slack) and clock slew and port skew at
-sign-off's bar (clocks) on route-11's ECO result, whose cause and fix are
-in design review C13; the port registers against the specification's 30
-ps; the ECO's two routing attempts in one uninterrupted `make signoff`;
-mutants 12 and 99, which change no port; and the bench's register-port
-race. Mutant 110, a survivor in route-11, is caught by the bench run
-`copy_writebacks` since commit 809c889 (sign-off's mutant check in a dry
-run of `.ci/run` on commit 2a06d19: 96.7%, 95.0% in control logic, outside a
-`make signoff`). No release
-run: there is no SIGNOFF PASS, and route-11 was not one uninterrupted run.
+What is open: setup on five clock-gate enables of the read tracker, whose
+gate is clocked 180 ps before the gated register that launches the path;
+two port registers over sign-off's bar at SS, which the ECO did not move;
+the port registers against the specification's 30 ps; mutants 12 and 99,
+which change no port; and the bench's register-port race.
 
-`runs/signoff.csv` holds the figures of both sign-offs of run route-11 as
-`signoff run --record` wrote them, and `runs/route-11/record.rst`,
-`runs/route-9/record.rst`, `runs/route-8/record.rst` (the port registers'
-own clock, which failed once routed), `runs/route-7/record.rst` and
-`runs/eco-4/record.rst` give the reports behind them. The integration notes
-and the hand-off views cite run route-9. The block is about 1.8 times the
-planned size, mostly in the read tracker and the check-byte cache's
-control, the hold buffers and the clock tree.
+`runs/signoff.csv` holds the figures of both sign-offs of run route-12 as
+`signoff run --record` wrote them, and `runs/route-12/record.rst`,
+`runs/route-11/record.rst`, `runs/route-9/record.rst`,
+`runs/route-8/record.rst` (the port registers' own clock, which failed once
+routed), `runs/route-7/record.rst` and `runs/eco-4/record.rst` give the
+reports behind them. The integration notes and the hand-off views cite run
+route-12. The block is about 1.8 times the planned size, mostly in the read
+tracker and the check-byte cache's control, the hold buffers and the clock
+tree.
 
 ## Layout of the repository
 
