@@ -445,7 +445,9 @@ moderate findings with a failing case on a routed or placed database.
      - The ECO takes only nets that feed no buffer as targets (Specification,
        Clocking). On route-11's database the repair then makes 55 moves, all
        to leaves.
-     - not yet covered: the fixed repair has not been routed or signed off
+     - run route-12: sign-off found clock slew at 51.7 ps and hold met at
+       every corner (+8.2 ps at FF); two port registers that the ECO did not
+       move stayed over the bar (46.0 ps at SS)
    * - C14
      - The ECO's retry set routing obstructions between two calls of the
        router in one session, which the router does not read again, so the
@@ -455,5 +457,6 @@ moderate findings with a failing case on a routed or placed database.
      - A violation against a supply shape ends the attempt, and the next
        attempt sets the obstruction before its first pass (Specification,
        Timing ECO).
-     - run route-11, whose next attempt routed clean, started by hand with
-       the stopped attempt's report
+     - run route-12, one ``make signoff`` run to its end: the second attempt
+       set the obstruction, the net moved to the other side of the pad, and
+       the third attempt, with obstructions on both sides, routed clean

@@ -9,10 +9,13 @@ a core reset that also resets the scheduler and the PHY-side port, and both
 supply rails at the contacts listed below.
 
 Where no other run is named, the figures in these notes come from run
-route-9, one ``make signoff`` from an empty build folder, whose sign-off
-passed every check but the proof against the RTL (its record in ``runs/``
-gives that miss and the port registers' spread). The block is not signed
-off. The release run gives the final figures.
+route-12, the release run of 1.0, one ``make signoff`` from an empty build
+folder. Its sign-off passed every check but two, each missed by a few
+picoseconds: setup at -4.89 ps at SS on five clock-gate enables inside the
+read tracker, and two of the 1,225 west edge port registers 46.0 ps from
+their mean clock arrival at SS, against sign-off's bar of 45.45 ps. The
+block is therefore not signed off, and its record in ``runs/`` gives both
+misses.
 
 Outline and orientation
 -----------------------
@@ -80,7 +83,7 @@ on the west and east edges and west to east on the north edge, the west
 edge in the abutting neighbour's order. The placement script reads that
 file, and the same file is the source of any full pin list, which is
 generated from it and committed with its generator rather than typed. The
-positions below are those of the abstract of run route-9, whose 1,232
+positions below are those of the abstract of run route-12, whose 1,232
 signal pins stand where they stood in run route-6.
 
 .. list-table::
@@ -268,9 +271,10 @@ pass without any delay from the block. The paths from ``rst_n`` and
 period and have no hold check, because both resets are asserted
 asynchronously and released through synchronizers.
 
-In run route-9 the block met its inside shares in both modes at every
-corner, with +1.35 ps of setup slack at SS as the worst, on the late lookup
-into the request pipeline, and +7.0 ps of hold at FF. No clock-gate enable
+In run route-12 every path from or to a port met its inside share in both
+modes at every corner. The only setup miss, -4.89 ps at SS, lies inside the
+block, on five clock-gate enables of the read tracker, and does not involve
+a port. Hold was met at every corner, with +8.2 ps at FF as the worst. No clock-gate enable
 depends on an input port in the same cycle (specification, section
 Clocking).
 
@@ -302,8 +306,8 @@ The port budgets count from the edge at the port registers, which is the
 edge at the ``clk`` pin delayed by the block's insertion delay. For the
 neighbour to keep its whole budget, the SoC's clock must reach the
 neighbour's registers that much later than the block's ``clk`` pin. The
-arrivals of run route-9 at the slow corner, on the flow's extraction of the
-ECO's result, are as follows.
+arrivals of run route-12 at the slow corner, on the flow's extraction of
+the ECO's result, are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -317,31 +321,33 @@ ECO's result, are as follows.
      - spread (ps)
    * - scheduler port registers
      - 617
-     - 378.4
-     - 413.2
-     - 452.4
-     - 39.3
+     - 353.2
+     - 384.3
+     - 441.3
+     - 57.0
    * - PHY-side port registers
      - 609
-     - 390.8
-     - 413.0
-     - 437.4
-     - 24.3
+     - 366.1
+     - 387.1
+     - 442.1
+     - 55.0
    * - all registers on ``clk``
-     - 21,606
-     - 293.6
-     - 418.5
-     - 463.6
-     - 124.9
+     - 21,587
+     - 298.1
+     - 396.2
+     - 457.9
+     - 98.2
 
-The spread is the largest distance from the mean. The latest port registers,
-at the ends of the register tree's longest branches, lie 39.3 ps after the
-mean, against the 30 ps that the inside shares allow (32.2 ps at FF).
-Sign-off of the same run measures 36.0 ps from the mean at SS, within its own
-bar of 45.45 ps. The SRAM clock pins hang on the register tree, and paths
+The spread is the largest distance from the mean. The latest port
+registers, at the ends of the register tree's longest branches, lie 56.4 ps
+after the mean of all 1,225 west edge port registers, against the 30 ps that
+the inside shares allow (42.3 ps at FF). Sign-off of the same run measures
+46.0 ps from the mean at SS, over its own bar of 45.45 ps on two registers,
+and 39.3 and 35.7 ps at TT and FF. With these arrivals every port path
+still met its inside share (Port budgets). The SRAM clock pins hang on the register tree, and paths
 through the macros are estimates, because the macros' pin loads and timing
 come from their typical-only views. The ``reg_clk`` registers are clocked
-between 131.2 and 143.6 ps after the ``reg_clk`` pin at SS (mean 140.8 ps). The final figures come from the release run, whose Liberty
+between 129.4 and 141.7 ps after the ``reg_clk`` pin at SS (mean 138.9 ps). These are the figures of the release run, whose Liberty
 views the SoC reads for its own timing of the boundary.
 
 Resets
@@ -429,10 +435,10 @@ near the scan pins on the east edge.
      - length
    * - ``scan_in[6:0]`` to ``scan_out[6:0]``
      - ``clk``
-     - 3,085 or 3,086 flops each (run route-4)
+     - 3,081 or 3,082 flops each
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``reg_clk``
-     - 77 flops (run route-4)
+     - 77 flops
 
 The tester shifts at 100 MHz with ``scan_en`` high and both clocks at 10 ns,
 and holds ``rst_n`` and ``reg_rst_n`` high (released) throughout. ``scan_en``
@@ -448,7 +454,7 @@ then ignored. Every chain ends on the register behind a control output
 ``phy_cmd_valid``, ``phy_wdata_valid``, ``phy_rdata_ready``, a bit of
 ``sch_rdata_error``, ``reg_ack``, ``reg_error`` or ``reg_irq``), so every
 ``scan_out`` is known after either reset. The four-state simulation of the
-routed netlist of run route-9 found every control output and every
+routed netlist of run route-12 found every control output and every
 ``scan_out`` known after each reset, and a simulation of that netlist
 shifted through all eight chains.
 
@@ -489,10 +495,11 @@ shifted through all eight chains.
      -
 
 The scan budgets count from the mean arrival at the port registers and
-assume the drivers and loads of Port budgets. In run route-9 the paths
-from the scan inputs met hold at every corner, and the worst hold path inside
-the block, into a scan input pin in the error counter, met it at FF by
-7.0 ps in both modes.
+assume the drivers and loads of Port budgets. In run route-12 every path
+met hold at every corner in both modes, the paths from the scan inputs
+included. The worst, into the scan input of
+``command_arbiter.phy_cmd_addr[8]``, met it at FF by 8.2 ps in both
+modes.
 
 Supply
 ------
@@ -578,22 +585,23 @@ corner, about 197 mA a rail (run ir-2).
      - of 0.7 V
      - left to the SoC
    * - ``VDD``
-     - 6.69 mV
-     - 0.96%
-     - 14.31 mV
+     - 7.74 mV
+     - 1.11%
+     - 13.26 mV
    * - ``VSS``
-     - 7.88 mV
-     - 1.13%
-     - 13.12 mV
+     - 12.77 mV
+     - 1.82%
+     - 8.23 mV
 
 These figures come from sign-off's ir check of the routed layout of run
-route-9, at TT with 70.1 mW from the activity of the bench's workload run
+route-12, at TT with 70.2 mW from the activity of the bench's workload run
 and the supply fed at the die-edge contacts. They are estimates, because the SRAMs have
 typical-only views and are taken at their estimated power of 2.0 mW for a
 64x256 or 256x64 macro and 0.4 mW for a 64x28 macro on top of their Liberty
 power. They supersede the 17.6 mV on ``VDD`` and 17.7 mV on ``VSS`` of run
 ir-2, which was estimated on the placed design before the clock tree and
-routing. The SoC takes its share from the figures of the release run.
+routing. The SoC takes its share from these figures, which are those of the
+release run.
 
 Layer use
 ---------
@@ -642,9 +650,9 @@ carry both signal routing and the supply grid.
      - 30%
 
 The M6 and M7 pairs leave 7 of every 28 tracks to signals. Global routing of
-run route-9 used 19.3% of what remains on M6 and 13.0% on M7, without
+run route-12 used 19.5% of what remains on M6 and 11.8% on M7, without
 overflow. Nothing is drawn above M7. The layer check of the routed GDS of
-run route-9 (the ECO's result) found zero shapes on M8, M9, V7 and V8 in every cell. The three
+run route-12 (the ECO's result) found zero shapes on M8, M9, V7 and V8 in every cell. The three
 SRAM masters are empty cells in that GDS, so the check covers the block's own
 shapes, and the masters' abstracts use M1 to M4 only.
 
@@ -658,9 +666,9 @@ routed database that sign-off reads, into ``build/handoff`` before sign-off.
 when a report cannot be made: an input is missing, the routed database or
 GDS differs from the files whose digests sign-off recorded, or the layer
 check is older than the GDS or did not pass. Every file below comes from the
-ECO's result of run route-9, whose ``make signoff`` wrote the views and
+ECO's result of run route-12, whose ``make signoff`` wrote the views and
 sign-off's files, and the reports were made on its build folder afterwards
-(``make handoff-reports HANDOFF_RUN=route-9``).
+(``make handoff-reports HANDOFF_RUN=route-12``).
 
 .. list-table::
    :header-rows: 1
@@ -673,58 +681,58 @@ sign-off's files, and the reports were made on its build folder afterwards
    * - ``iecc.gds``
      - routed layout on M1 to M7; the three SRAM masters are empty cells
      - all
-     - ``make handoff``, run route-9
+     - ``make handoff``, run route-12
    * - ``check_gds_layers.log``
      - the layer check of that GDS, with zero shapes on M8, M9, V7 and V8
      - all
-     - ``make check-gds-layers``, run route-9
+     - ``make check-gds-layers``, run route-12
    * - ``iecc.lef``
      - abstract with the signal pins in the pin order, ``VDD`` and ``VSS``
        at every strap end listed under Supply, and an obstruction over the
        whole die on M1 to M7
      - all
-     - ``make handoff``, run route-9
+     - ``make handoff``, run route-12
    * - ``iecc_slow.lib``, ``iecc_fast.lib``
      - timing model of the block, each written in a session of its own
      - ``func``, SS and FF
-     - ``make handoff``, run route-9
+     - ``make handoff``, run route-12
    * - ``iecc.v``
      - netlist of the routed database, without fill and tap cells
      - all
-     - ``make handoff``, run route-9
+     - ``make handoff``, run route-12
    * - ``iecc.spef``
      - parasitics extracted by the flow, with which the Liberty views were
        written
      - all
-     - ``make handoff``, run route-9
+     - ``make handoff``, run route-12
    * - ``iecc_SS.spef``, ``iecc_TT.spef``, ``iecc_FF.spef``
      - parasitics extracted by sign-off for the corner
      - SS, TT, FF
-     - ``make signoff``, run route-9
+     - ``make signoff``, run route-12
    * - ``iecc_func.sdc``, ``iecc_shift.sdc``
      - constraints of the mode as the timer holds them after the clock tree,
        with the port delays counted from the mean clock arrival
      - ``func``, ``shift``
-     - ``make handoff``, run route-9
+     - ``make handoff``, run route-12
    * - ``timing/MODE_CORNER_setup.rpt``, ``timing/MODE_CORNER_hold.rpt``
      - sign-off's worst setup and hold paths
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make signoff``, run route-9
+     - ``make signoff``, run route-12
    * - ``timing/ports_MODE_CORNER.rpt``
      - worst setup and hold path into and out of each port group
        (scheduler, PHY-side port, register port, scan)
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make handoff-reports``, run route-9
+     - ``make handoff-reports``, run route-12
    * - ``ir/ir_drop.rpt``
      - worst static drop of each rail and the instances with the largest
        drop, in mV and in percent of 0.7 V
      - TT
-     - ``make handoff-reports``, run route-9
+     - ``make handoff-reports``, run route-12
    * - ``ir/ir_drop.png``
      - worst drop of each rail in 2 um bins over the die, with a colour
        scale in mV
      - TT
-     - ``make handoff-reports``, run route-9
+     - ``make handoff-reports``, run route-12
 
 The kit has one set of extraction rules, so the three sign-off SPEF files
 hold the same parasitics. The port reports are made in OpenROAD from the

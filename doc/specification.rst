@@ -871,7 +871,12 @@ of the mean, at most three registers a leaf. A leaf is a net of the
 register tree that feeds no buffer. In run route-11 the ECO also took trunk
 nets as targets, and 21 of its 73 moves went to them. Their added load gave
 74.7 ps of clock slew at TT, and sign-off found 33 hold misses at FF, the
-worst of them captured below such a net. A gated port register stays
+worst of them captured below such a net. Only leaves are targets now. In
+run route-12 the ECO made 55 moves, all to leaves, and sign-off found 51.7
+ps of clock slew at TT and hold met at every corner. The port registers
+still spread 56.4 ps at SS in the flow's extraction and 46.0 ps in
+sign-off, which puts two registers over sign-off's bar of 45.45 ps. Those
+two were not moved. A gated port register stays
 under its clock gate. The ECO does not move clock buffers: in run route-7
 the ten leaf buffers that it moved to the middle of their registers were
 routed again with detours (one input net grew from 14 to 181 um of wire),
@@ -1153,6 +1158,18 @@ calls in one session and does not see an obstruction added after its first
 call (run route-11). Wires of other nets that cross the box become
 violations and are ripped up by the router. The obstructions are removed
 before the database is written.
+
+In run route-12 the first attempt ended on the violation that the flow's
+own routing had left, between ``net23318`` and a VSS via-stack pad on M3.
+The second attempt obstructed the pad's east side, and the net took the
+west side and shorted with the pad. The third attempt, with both sides
+obstructed, routed clean. Each attempt takes about 33 minutes. The ECO's
+setup repair saw the read tracker's clock-gate enables at +10.2 ps before
+its routing, which reroutes the 573 nets that the repair changed and 4,069
+kept nets whose wires end outside their pins' access windows. After
+routing they missed by 4.89 ps at SS in the flow's extraction and in
+sign-off. The ECO has no setup repair on the parasitics of its own
+routing.
 
 The stage first ran to its end on run route-6 (run eco-3). Without the
 slew margin (run eco-4) it added 109 hold buffers, moved four port registers
