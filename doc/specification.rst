@@ -974,7 +974,10 @@ formula, halving the M6 and M7 shares would take the drop to about 2%. The
 freed tracks would serve nothing: global routing of run route-5 used 19.4% of
 the M6 resources left to signals and 10.8% of M7, without overflow, and its
 detailed routing finished clean. The margin is left to the SoC's grid ahead
-of the supply pins, whose drop adds to the block's within the same 3%.
+of the supply pins, whose drop adds to the block's within the same 3%. The
+release run route-12 reads 70.2 mW and a drop of 1.11% on ``VDD`` and
+1.82% on ``VSS``, and its global routing used 19.5% of M6 and 11.8% of M7
+without overflow.
 
 Scan
 ----

@@ -109,9 +109,9 @@ The test command, which CI runs at every landing:
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
 the floorplan check with its fault copies. The function checks and the flow
-run side by side. `.ci/run` on a fresh clone of commit 2a06d19, with an
-empty HOME, passed in 9.2 minutes (mutants 446 s on six jobs) while the
-machine was otherwise idle.
+run side by side. `.ci/run` on a fresh clone of commit d669091, with an
+empty HOME and `CI=true`, passed in 10.1 minutes (mutants 486 s on six
+jobs), with only two short single-thread jobs beside it.
 
 The whole sign-off, outside CI:
 
