@@ -1,5 +1,5 @@
 route-12: one make signoff from an empty build folder, release 1.0
-=================================================================
+==================================================================
 
 Run route-12 is ``make signoff`` on a fresh clone of commit e939a70 with no
 build folder, started at 02:25 and left to run to its end without a stop or
