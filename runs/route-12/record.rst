@@ -5,7 +5,7 @@ Run route-12 is ``make signoff`` on a fresh clone of commit e939a70 with no
 build folder, started at 02:25 and left to run to its end without a stop or
 a change by hand. It ran the flow, the timing ECO with its routing
 attempts, the hand-off views, both sign-offs with ``--record`` and the own
-checks. It is the release run of 1.0 (README, Release).
+checks. It is the release run of 1.0 (README).
 
 Verdicts::
 
@@ -15,7 +15,7 @@ Verdicts::
   fail port_skew/func/SS/clk: 0.046006 ns (at most 0.04545), write_buffer.skid_valid$_SDFFE_PP0P_/CLK at 0.4165, mean 0.3705; 2 of 1225 port registers over
 
 The flow repeated run route-11 exactly: the databases after the clock tree
-and after global routing are the same files (same digests), detailed
+and after global routing and the final database are the same files, detailed
 routing again left the same three violations on M3, and the final report
 again read -19.75 ps at SS and -4.40 ps at FF. The timing ECO of commit
 679fdb5 moved port registers only onto leaf nets, and hold and clock slew
