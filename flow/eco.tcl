@@ -21,6 +21,18 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 
 # cells as they stand, to find what the ECO adds, changes or moves
+# A threshold-voltage swap keeps the cell's footprint. The three variants of
+# a cell differ only in their implant layers, so their pins and the wires on
+# them stay as they are. Routed again, the nets of the 13 swapped cells in run
+# route-12 came back longer: the repair had timed the clock-gate enables of
+# read_tracker.g_line[1] at +10.2 ps on the kept wires, and they ended at
+# -4.89 ps (AOI211x1 _106816_ on its input net, 121.6 ps before and 132.8 ps
+# after routing).
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {} name
+  return $name
+}
+
 proc signature {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -29,7 +41,7 @@ proc signature {inst} {
       lappend pins [[$iterm getMTerm] getName] [$net getName]
     }
   }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient] $pins]
 }
 
 set before {}
@@ -41,9 +53,10 @@ foreach inst [$block getInsts] {
 # Routing left a few ungated port registers up to 82 ps after the mean
 # arrival of the port registers (run route-3), because their leaves sit at
 # the bottom of the register tree's longest branch. Each ungated port
-# register more than 25 ps from the mean moves to the ungated leaf within
-# 40 um whose arrival comes closest to the mean, if that is within 20 ps.
-# Gated port registers stay under their clock gate.
+# register more than 25 ps from the mean moves to the nearby ungated leaf
+# whose arrival comes closest to the mean, if that is within 20 ps, and
+# each leaf takes at most three. Gated port registers stay under their clock
+# gate.
 source $::env(IECC_FLOW_DIR)/port_registers.tcl
 
 proc iecc_driver {net} {
@@ -107,9 +120,22 @@ foreach net [lrange $ungated 1 end] {
   dict set leaves [$net getName] [list $net $driver [iecc_output_arrival $driver] 0]
 }
 
+# The latest registers choose first. In run route-12 the leaves near the
+# command links were taken by registers 25 to 35 ps late, and the four
+# latest (441 to 444 ps against a mean of 387.4 ps) stayed where they were.
+# Where every leaf within 40 um is late, the search goes on to 60 um. In
+# run route-12 write_buffer.skid_valid and write_buffer.out_valid sat 0.8 um
+# from their leaf's driver at 441 ps, and the nearest leaves near the mean
+# were 40 to 55 um away.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {40.0 * $dbu}]
-dict for {name inst} $port_registers {
+set reaches [list [expr {40.0 * $dbu}] [expr {60.0 * $dbu}]]
+set order {}
+dict for {name arrival} $port_arrivals {
+  lappend order [list $name [expr {abs($arrival - $port_mean)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $order] {
+  set name [lindex $entry 0]
+  set inst [dict get $port_registers $name]
   set arrival [dict get $port_arrivals $name]
   set iterm [$inst findITerm CLK]
   set current [$iterm getNet]
@@ -119,25 +145,27 @@ dict for {name inst} $port_registers {
   set wire_delay [expr {$arrival - [lindex [dict get $leaves [$current getName]] 2]}]
   set box [$inst getBBox]
   set best ""
-  dict for {leaf item} $leaves {
-    lassign $item net driver driver_arrival added
-    set driver_box [$driver getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
-    if {$distance > $reach || $added >= 3} {
-      continue
+  foreach reach $reaches {
+    dict for {leaf item} $leaves {
+      lassign $item net driver driver_arrival added
+      set driver_box [$driver getBBox]
+      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+      if {$distance > $reach || $added >= 3 || abs($driver_arrival + $wire_delay - $port_mean) > 20.0} {
+        continue
+      }
+      set cost [expr {abs($driver_arrival + $wire_delay - $port_mean) + 0.2 * $distance / $dbu}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $leaf $driver_arrival]
+      }
     }
-    set cost [expr {abs($driver_arrival + $wire_delay - $port_mean) + 0.2 * $distance / $dbu}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $leaf $driver_arrival]
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
     continue
   }
   lassign $best cost leaf driver_arrival
-  if {abs($driver_arrival + $wire_delay - $port_mean) > 20.0} {
-    continue
-  }
   set net [lindex [dict get $leaves $leaf] 0]
   $iterm disconnect
   $iterm connect $net
@@ -197,7 +225,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master location
-  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+  if {$master eq [footprint [$inst getMaster]] && $location eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -108,16 +108,52 @@ if {[file exists $::env(IECC_ECO_PINS)]} {
 }
 utl::info FLW 953 "wires of $released kept nets removed for pins without an access point in an earlier attempt"
 
-# violations that an earlier attempt left
+# violations that the flow's routing or an earlier attempt left
 # Routed again from the same guide, a net tends to take the same track
 # beside the same supply shape (net23318 beside a VSS via-stack pad on M3 in
-# runs route-10 and route-11). The wires of the signal nets named in an
-# earlier attempt's violations are removed, and each violation against a
-# supply net gets a routing obstruction on its layer, its box grown by one
-# track pitch on each side, so that the signal wire must leave that track.
-# Wires of other nets that cross such a box become violations and are
-# ripped up by the router. The obstructions are removed before the database
-# is written.
+# runs route-10 to route-12). The wires of the signal nets named in those
+# violations are removed, and each violation against a supply net gets a
+# routing obstruction on its layer over the supply shapes that it touches,
+# grown by one track pitch on each side, so that the signal wire must leave
+# both tracks beside the pad. In run route-12 an obstruction of the
+# violation's box alone moved net23318 to the pad's other side, where it
+# shorted, and only the third attempt routed clean. The list starts with
+# the flow's own routing report. Wires of other nets that cross such a box
+# become violations and are ripped up by the router. The obstructions are
+# removed before the database is written.
+proc supply_shapes {net layer box} {
+  set result {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lassign [$sbox getViaXY] x y
+        foreach via [list [$sbox getTechVia] [$sbox getBlockVia]] {
+          if {$via eq "NULL"} {
+            continue
+          }
+          foreach shape [$via getBoxes] {
+            if {[$shape getTechLayer] eq $layer} {
+              lappend result [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+            }
+          }
+        }
+      } elseif {[$sbox getTechLayer] eq $layer} {
+        lappend result [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  set touching {}
+  foreach shape $result {
+    lassign $shape a b c d
+    if {$c >= $x1 && $a <= $x2 && $d >= $y1 && $b <= $y2} {
+      lappend touching $shape
+    }
+  }
+  return $touching
+}
+
 set keepouts {}
 set removed 0
 if {[file exists $::env(IECC_ECO_VIOLATIONS)]} {
@@ -127,31 +163,41 @@ if {[file exists $::env(IECC_ECO_VIOLATIONS)]} {
   set dbu [$block getDbUnitsPerMicron]
   set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
   foreach {match sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
-    set supply 0
+    set supply {}
     foreach {source_match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
-        utl::error FLW 960 "net $name of an earlier attempt's violation is not in the database"
+        utl::error FLW 960 "net $name of an earlier violation is not in the database"
       }
       if {[$net isSpecial]} {
-        set supply 1
+        lappend supply $net
       } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
       }
     }
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {!$supply || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    if {![llength $supply] || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
       continue
     }
     set grow [$layer getPitch]
+    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    foreach net $supply {
+      foreach shape [supply_shapes $net $layer $box] {
+        lassign $shape a b c d
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($a, $x1)}] [expr {min($b, $y1)}] [expr {max($c, $x2)}] [expr {max($d, $y2)}]]
+      }
+    }
+    lassign $box x1 y1 x2 y2
     lappend keepouts [odb::dbObstruction_create $block $layer \
-      [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
-      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
-    utl::info FLW 962 "routing obstruction on $layer_name at ($x1, $y1) - ($x2, $y2) grown by [expr {double($grow) / $dbu}] um, beside a supply shape ($sources)"
+      [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    utl::info FLW 962 [format "routing obstruction on %s at (%.3f, %.3f) - (%.3f, %.3f) grown by %.3f um, over the supply shapes beside (%s)" \
+      $layer_name [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] \
+      [expr {double($grow) / $dbu}] [string trim $sources]]
   }
 }
-utl::info FLW 961 "wires of $removed kept nets removed and [llength $keepouts] routing obstructions set for violations of an earlier attempt"
+utl::info FLW 961 "wires of $removed kept nets removed and [llength $keepouts] routing obstructions set for earlier violations"
 
 # only the nets without wires, from the guides in the database
 # Every net that keeps its wire counts as routed, so the router leaves it in
@@ -205,7 +251,7 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
 }
-utl::info FLW 959 "[llength $keepouts] routing obstructions of earlier attempts removed"
+utl::info FLW 959 "[llength $keepouts] routing obstructions removed"
 if {$violations > 0} {
   utl::error FLW 946 "detailed routing of the ECO left $violations violations"
 }

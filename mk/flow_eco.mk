@@ -4,6 +4,7 @@ ECO_PINS := $(ECO_RESULTS)/pins_without_access.txt
 ECO_VIOLATIONS := $(ECO_RESULTS)/violations_left.rpt
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/iecc/eco
 ECO_INPUTS := $(ECO_RESULTS)/inputs.sha256
+FLOW_ROUTE_DRC := $(FLOW_WORK)/reports/asap7/iecc/base/5_route_drc.rpt
 
 # Detailed routing of the ECO runs alone, on 11 threads like the flow's.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco IECC_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
@@ -19,6 +20,7 @@ eco: final
 $(ECO_INPUTS): eco-force
 	mkdir -p $(ECO_RESULTS)
 	cd $(CURDIR) && sha256sum $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(FLOW_RESULTS:$(CURDIR)/%=%)/$(file)) \
+	  $(FLOW_ROUTE_DRC:$(CURDIR)/%=%) \
 	  flow/eco*.tcl flow/port_registers.tcl flow/clock_network.tcl flow/config.mk > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -26,12 +28,14 @@ $(ECO_INPUTS): eco-force
 # the parasitics of its final report. The repair writes 6_0_eco.odb, in which
 # only the nets that it changed have lost their wires, and detailed routing,
 # in a session of its own, routes those nets and writes 6_1_fill.odb. The
-# flow's last stage then makes the final database, netlist, parasitics and
-# GDS of the variant.
+# violations that the flow's routing left are its first list of nets to
+# route again and supply shapes to keep clear. The flow's last stage then
+# makes the final database, netlist, parasitics and GDS of the variant.
 $(ECO_RESULTS)/6_final.gds: $(ECO_INPUTS)
 	cp $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(FLOW_RESULTS)/$(file)) $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	rm -f $(ECO_PINS) $(ECO_VIOLATIONS)
+	cp $(FLOW_ROUTE_DRC) $(ECO_VIOLATIONS)
 	for attempt in 1 2 3 4; do \
 	  if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	    IECC_ECO_PINS=$(ECO_PINS) IECC_ECO_VIOLATIONS=$(ECO_VIOLATIONS); then \
