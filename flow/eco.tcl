@@ -23,11 +23,8 @@ global_route -start_incremental -allow_congestion
 # cells as they stand, to find what the ECO adds, changes or moves
 # A threshold-voltage swap keeps the cell's footprint. The three variants of
 # a cell differ only in their implant layers, so their pins and the wires on
-# them stay as they are. Routed again, the nets of the 13 swapped cells in run
-# route-12 came back longer: the repair had timed the clock-gate enables of
-# read_tracker.g_line[1] at +10.2 ps on the kept wires, and they ended at
-# -4.89 ps (AOI211x1 _106816_ on its input net, 121.6 ps before and 132.8 ps
-# after routing).
+# them stay as they are, and the repair's timing of them holds after
+# routing. Run route-12 routed the nets of its 13 swapped cells again.
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {} name
   return $name
@@ -123,12 +120,14 @@ foreach net [lrange $ungated 1 end] {
 # The latest registers choose first. In run route-12 the leaves near the
 # command links were taken by registers 25 to 35 ps late, and the four
 # latest (441 to 444 ps against a mean of 387.4 ps) stayed where they were.
-# Where every leaf within 40 um is late, the search goes on to 60 um. In
-# run route-12 write_buffer.skid_valid and write_buffer.out_valid sat 0.8 um
-# from their leaf's driver at 441 ps, and the nearest leaves near the mean
-# were 40 to 55 um away.
+# A register more than 40 ps from the mean, near sign-off's bar, looks on to
+# 60 um where every leaf within 40 um is late. In run route-12
+# write_buffer.skid_valid and write_buffer.out_valid sat 0.8 um from their
+# leaf's driver at 441 ps, and the nearest leaves near the mean were 40 to
+# 55 um away. Registers closer to the mean keep to 40 um, because on a test
+# of route-12's database three that went 45 to 60 um had 62 to 66 ps of
+# clock slew at SS.
 set dbu [$block getDbUnitsPerMicron]
-set reaches [list [expr {40.0 * $dbu}] [expr {60.0 * $dbu}]]
 set order {}
 dict for {name arrival} $port_arrivals {
   lappend order [list $name [expr {abs($arrival - $port_mean)}]]
@@ -145,6 +144,10 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
   set wire_delay [expr {$arrival - [lindex [dict get $leaves [$current getName]] 2]}]
   set box [$inst getBBox]
   set best ""
+  set reaches [list [expr {40.0 * $dbu}]]
+  if {abs($arrival - $port_mean) > 40.0} {
+    lappend reaches [expr {60.0 * $dbu}]
+  }
   foreach reach $reaches {
     dict for {leaf item} $leaves {
       lassign $item net driver driver_arrival added
@@ -205,6 +208,13 @@ log_cmd repair_design -slew_margin 0 -cap_margin 0 -verbose
 # this margin it crashed in its slew estimate (Resizer::stitchTrees).
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(SKIP_BUFFER_REMOVAL) 1
+# A pin swap moves nets between pins, so they are routed again, and the
+# repair times them on estimates. In run route-12 and on a test of its
+# database the repair swapped the B and C inputs of AOI211x1 _106816_ on the
+# read tracker's clock-gate enables, saw +10.2 ps, and routing gave -4.9 and
+# -5.6 ps (133.5 ps on that stage against 121.6 ps with the swap of
+# threshold voltage alone on the kept wire).
+set ::env(SKIP_PIN_SWAP) 1
 # The repair can stop on a net whose global route it cannot rebuild
 # (RSZ-0074, on the ECO of run route-8 after 40 moves); the moves made up
 # to then stand, and hold repair follows.
