@@ -868,7 +868,11 @@ The timing ECO is written to move every ungated
 port register that lies more than 25 ps from the mean, on the extracted
 parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
 of the mean, at most three registers a leaf. A leaf is a net of the
-register tree that feeds no buffer. In run route-11 the ECO also took trunk
+register tree that feeds no buffer. The latest registers choose first, and
+a register more than 40 ps from the mean looks on to 60 um when every leaf
+within 40 um is late. Registers closer to the mean keep to 40 um, because
+the longer clock wire costs slew (62 to 66 ps at SS for three registers
+moved 45 to 60 um on a test of route-12's database). In run route-11 the ECO also took trunk
 nets as targets, and 21 of its 73 moves went to them. Their added load gave
 74.7 ps of clock slew at TT, and sign-off found 33 hold misses at FF, the
 worst of them captured below such a net. Only leaves are targets now. In
@@ -876,7 +880,8 @@ run route-12 the ECO made 55 moves, all to leaves, and sign-off found 51.7
 ps of clock slew at TT and hold met at every corner. The port registers
 still spread 56.4 ps at SS in the flow's extraction and 46.0 ps in
 sign-off, which puts two registers over sign-off's bar of 45.45 ps. Those
-two were not moved. A gated port register stays
+two were not moved: leaves near the mean were taken by registers closer to
+it, and none lay within 40 um of ``write_buffer.skid_valid``. A gated port register stays
 under its clock gate. The ECO does not move clock buffers: in run route-7
 the ten leaf buffers that it moved to the middle of their registers were
 routed again with detours (one input net grew from 14 to 181 um of wire),
@@ -1114,7 +1119,8 @@ scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
 the flow's constraints and the parasitics that the flow's final report
 extracted, moves port registers as stated in Clocking, and
 repairs slew and capacitance without margin, setup to a margin of 10 ps with
-at most 100 moves on the worst endpoint, and hold with a margin of 10 ps.
+at most 100 moves on the worst endpoint and no pin swaps, and hold with a
+margin of 10 ps.
 Without the setup margin the ECO of run route-9 left sign-off's worst path,
 the late lookup, at +1.35 ps. Buffer removal is left out of the setup repair,
 because with the margin it crashed on route-9's database. The parasitics are those
@@ -1122,11 +1128,17 @@ of the routed wires, so the 20% slew margin of the flow's estimates does not
 apply. Nets that the repair creates have no parasitics in its session, so a
 buffer that it adds is judged without its wire. With the margin, 18 nets
 that met both limits were buffered and came out of routing with slews up to
-698 ps and setup at -122 ps (run eco-3). Only new,
+698 ps and setup at -122 ps (run eco-3). For the same reason pin swaps are
+left out. In run route-12 the repair swapped two inputs of an AOI211 on the
+read tracker's clock-gate enables and saw +10.2 ps, and after routing the
+path missed by 4.89 ps. Only new,
 resized and moved cells are legalized, and every other cell stays where it
 is. The nets of those cells, every net that gained or lost a pin and every
 net that the repair's incremental global routing touched then lose their
-wires and get new guides.
+wires and get new guides. A cell whose threshold voltage alone changed
+counts as unchanged, because the three variants of an ASAP7 cell differ only
+in their implant layers, so its wires are kept and its timing in the repair
+holds after routing.
 
 Detailed routing runs in a session of its own. It routes only the nets
 without wires, from the guides in the database, and keeps every other wire,
@@ -1154,8 +1166,10 @@ rounds, and in runs route-10 and route-11 the violation between net23318 and
 a VSS via-stack pad on M3 came back in the ECO's first pass and in every
 round. The next attempt therefore removes the wires of the signal nets named
 in the earlier report and, for each violation against a supply net, sets a
-routing obstruction on its layer, the violation's box grown by one track
-pitch on each side, so that the signal wire must leave that track. This
+routing obstruction on its layer over the supply shapes that the violation
+touches, grown by one track pitch on each side, so that the signal wire must
+leave both tracks beside the shape. The violations that the flow's own
+routing left are the first attempt's list. This
 happens before the first pass, because the router keeps its design between
 calls in one session and does not see an obstruction added after its first
 call (run route-11). Wires of other nets that cross the box become
@@ -1164,9 +1178,11 @@ before the database is written.
 
 In run route-12 the first attempt ended on the violation that the flow's
 own routing had left, between ``net23318`` and a VSS via-stack pad on M3.
-The second attempt obstructed the pad's east side, and the net took the
-west side and shorted with the pad. The third attempt, with both sides
-obstructed, routed clean. Each attempt takes about 33 minutes. The ECO's
+The second attempt obstructed the violation's box on the pad's east side,
+and the net took the west side and shorted with the pad. The third attempt,
+with both sides obstructed, routed clean. Each attempt takes about 33
+minutes, which is why the first attempt now starts from the flow's report
+and covers the whole pad. The ECO's
 setup repair saw the read tracker's clock-gate enables at +10.2 ps before
 its routing, which reroutes the 573 nets that the repair changed and 4,069
 kept nets whose wires end outside their pins' access windows. After
