@@ -247,3 +247,12 @@ corners and the flow's constraints, as their records say.
      - 0 (ECO's router, third attempt; 3 in the flow's routing)
      - 15,261 (routed)
      - `route-12 <route-12/record.rst>`__
+   * - route-13
+     - make signoff from an empty build folder, stopped at hand-in in the ECO's second routing attempt; no sign-off
+     - -19.75 (flow's final report, before the ECO)
+     - -0.05 (flow's final report)
+     - -4.40 (flow's final report, FF)
+     - 0
+     - 1 (ECO's router, first attempt; 3 in the flow's routing)
+     - not read
+     - `route-13 <route-13/record.rst>`__

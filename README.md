@@ -14,8 +14,13 @@ in the SoC.
 
 Release 1.0 is the design at commit e939a70, built by run route-12: one
 `make signoff` from a fresh clone with an empty build folder, run to its end
-without a stop or a change by hand (`runs/route-12/record.rst`). The commits
-after e939a70 change only the README, `doc/`, `runs/` and `signoff/pending`.
+without a stop or a change by hand (`runs/route-12/record.rst`). Commits
+3f20110 and 48cd595 after it change the timing ECO (no pin swaps in its
+setup repair, wires kept on threshold-voltage swaps, the latest port
+registers moved first), and the later commits change only the README,
+`doc/`, `runs/` and `signoff/pending`. Run route-13, the `make signoff` of
+that ECO, was stopped in the ECO's routing before any sign-off
+(`runs/route-13/record.rst`), so the figures below are still route-12's.
 
 The block is **not signed off**. Both sign-offs of run route-12 gave SIGNOFF
 FAIL with two checks failed, each by a few picoseconds: slack (setup at
