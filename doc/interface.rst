@@ -259,7 +259,9 @@ Read beats leave in request order, two for each read. Each lane is corrected
 as in the check code table. ``sch_rdata_error[n]`` is set on a beat whose lane
 *n* is uncorrectable. The block holds ``sch_rdata_valid`` and the beat until
 ``sch_rdata_ready`` is high. While the scheduler holds ``sch_rdata_ready`` low,
-the read hold buffer fills and the block stops issuing read commands.
+the read hold buffer fills and the block stops issuing the read commands of
+scheduler requests after at most 68 (64 lines in the hold buffer and 4 past
+it).
 
 PHY-side port
 -------------
@@ -271,11 +273,13 @@ commands in issue order. For each read command it returns two beats on
 byte enables. A write command is issued only when both of its beats are
 buffered and are the next write beats to leave, so the PHY never waits for
 write data of an issued command. The first beat of a write is offered on
-``phy_wdata`` at most four edges after its command transfer, and the second
-beat follows it directly unless ``phy_wdata_ready`` is low.
+``phy_wdata`` at most four edges after its command transfer, or after the
+previous write beat was taken if that is later, and the second beat follows it
+directly unless ``phy_wdata_ready`` is low.
 
 Read commands are issued only when the read hold buffer has room for their
-data, so ``phy_rdata_ready`` is high at every edge outside reset.
+data, so ``phy_rdata_ready`` is high at every edge while ``rst_n`` is high,
+from the fourth rising edge of ``clk`` after ``rst_n`` rises.
 
 Commands come from four sources:
 
@@ -312,7 +316,8 @@ after ``reg_ack`` is low. An access to a word that is not in the table below
 sets ``reg_error``, returns zero and changes nothing. A write to a read-only
 field or word is ignored without an error. A write returns, with its
 acknowledge, the word's value before the write. ``reg_rdata`` keeps its last
-value while ``reg_ack`` is low. A write of ``RETIRE_ROW`` is acknowledged once
+value while ``reg_ack`` is low. Before the first acknowledge after power-up its
+value is undefined. A write of ``RETIRE_ROW`` is acknowledged once
 the queue has accepted or refused the row, and an access to ``TABLE_DATA``
 once the table has been read or written. An event that sets an
 ``IRQ_STATUS`` bit in the cycle of a write-one-to-clear of that bit leaves
@@ -337,7 +342,7 @@ Registers
    * - 0x01
      - ``STATUS``
      - RO
-     - [0] ``SWEEP_DONE``; [1] ``FLUSH_BUSY``; [2] ``COPY_BUSY``; [3] ``QUEUE_FULL``; [6:4] ``QUEUE_COUNT``; [7] ``POOL_EMPTY``
+     - [0] ``SWEEP_DONE``; [1] ``FLUSH_BUSY``; [2] ``COPY_BUSY``; [3] ``QUEUE_FULL`` (set while the queue holds four rows); [6:4] ``QUEUE_COUNT``; [7] ``POOL_EMPTY``
    * - 0x02
      - ``CHECK_BASE``
      - RW
@@ -369,7 +374,7 @@ Registers
    * - 0x09
      - ``REFUSED_ROW``
      - RO
-     - [22:0] last row refused; [25:24] reason: 1 duplicate, 2 already a spare, 3 set full; 0 pool exhausted is given by ``NEXT_SPARE.EXHAUSTED``
+     - [22:0] last row refused; [25:24] reason: 1 duplicate, 2 already a spare, 3 set full; 0 pool exhausted is given by ``NEXT_SPARE.EXHAUSTED``. When several reasons apply, the first of pool exhausted (0), already a spare (2), duplicate (1) and set full (3) is given.
    * - 0x0A
      - ``TABLE_INDEX``
      - RW
@@ -389,7 +394,7 @@ Registers
    * - 0x12
      - ``LOG_INFO``
      - RO
-     - oldest entry: [7:0] lanes 0 to 3, two bits each (0 none, 1 corrected, 2 uncorrectable); [8] beat; [9] not counted (copy read or remapped row)
+     - oldest entry: [7:0] lanes 0 to 3, two bits each (0 none, 1 corrected, 2 uncorrectable); [8] beat; [9] not counted (copy read, or row with an indirection entry)
    * - 0x13
      - ``LOG_SYNDROME``
      - RO
@@ -401,7 +406,8 @@ Registers
 
 Every field resets to zero, except ``SPARE_BASE`` and ``CHECK_BASE`` that also
 reset to zero and must be programmed before ``ENABLE`` is set. Bits not listed
-read as zero.
+read as zero. With the log empty the values of ``LOG_ADDR``, ``LOG_INFO`` and
+``LOG_SYNDROME`` are undefined.
 
 Check-byte cache
 ----------------
@@ -411,9 +417,10 @@ set-associative with ``CHECK_LINES / 2`` sets indexed by check-line bits
 ``[log2(CHECK_LINES/2)-1:0]``, write-back, write-allocate, with LRU
 replacement. Its contents are not visible through registers. A flush
 (``CTRL.FLUSH``) writes back every dirty line and leaves the lines valid and
-clean. While ``FLUSH_BUSY`` is set no scheduler request is accepted; requests
-accepted before the flush complete first. ``FLUSH_DONE`` is set when the last
-write-back command has been issued.
+clean. A ``CTRL.FLUSH`` written while ``FLUSH_BUSY`` is set is ignored. While
+``FLUSH_BUSY`` is set no scheduler request is accepted, but write beats still
+are. Requests accepted before the flush complete first. ``FLUSH_DONE`` is set
+when the last write-back command has been issued.
 
 Check-cache throughput depends on the traffic. Check words alternate between
 the two macros by burst address bit 0. A read hit takes one macro access, a
@@ -441,12 +448,14 @@ A scheduler read burst with any erroring lane in either beat adds one to the
 error count of its row, unless its row hit the indirection table. Copy reads
 are logged and not counted. The count is held in the error counter cache, 128
 rows, 2-way over 64 sets, each entry a valid bit, a 17-bit tag and a 10-bit
-count that saturates at 1023. A row that misses takes an invalid way, else the
-way with the lower count (way 0 on a tie), and starts at one.
+count that saturates at 1023. A row that misses takes way 0 if it is invalid,
+else way 1 if it is invalid, else the way with the lower count (way 0 on a
+tie), and starts at one.
 
 When a count is at or above ``THRESHOLD`` and ``CTRL.AUTO_RETIRE`` is set, the
 row is offered to the retirement queue. A write of ``RETIRE_ROW`` offers a row
-too. The queue holds four rows and takes no row that it already holds. An offer of a
+too. The queue holds four rows and takes no row that it already holds. A row
+leaves the queue when the copy engine takes it. An offer of a
 row that the queue already holds is answered as accepted and adds nothing.
 Offers from the counter and from ``RETIRE_ROW`` in the same cycle are both
 served, the register's first. A row
@@ -459,7 +468,9 @@ The copy engine takes the oldest queued row R and refuses it, setting
 entry in any state, when R is a spare row, or when all four ways of R's set
 are valid. With ``NEXT_SPARE.EXHAUSTED`` set, every row is refused. Otherwise
 it writes the entry (valid, R's tag, spare index S = ``NEXT_SPARE``, state
-copying), advances ``NEXT_SPARE`` (setting ``EXHAUSTED`` after index 255), and
+copying) into the lowest-numbered invalid way of R's set, advances
+``NEXT_SPARE`` (after index 255 it reads 0x100, which is index 0 with
+``EXHAUSTED`` set), and
 copies the 32 bursts of R to spare row S in order. Each burst is read,
 corrected, and written in full to S with new check bytes. An uncorrectable
 lane is written with its data and its check byte as read, so it stays
@@ -475,13 +486,22 @@ While row R is being copied, with the copy pointer at burst k:
   write waits until the copy write has been issued.
 
 Once the entry is retired every scheduler command to R goes to S. The copy
-engine takes every request slot that the scheduler leaves free, and at least
-one slot in 16 while the scheduler link is saturated.
+engine takes every request slot that the scheduler leaves free, and the copy
+entry and the copy read of each burst go ahead of waiting scheduler requests.
 
 Entries loaded through ``TABLE_DATA`` with state retired remap at once. An
 entry with state 0, 1 or 2 and no copy in progress remaps nothing, but still
 counts as present for refusals and set occupancy. A table write takes effect
-for every request accepted after ``reg_ack`` rises.
+for every request accepted after ``reg_ack`` rises. Requests accepted before
+then may use either entry, and none uses the old entry after one has used the
+new.
+
+Software changes ``CHECK_BASE`` and ``SPARE_BASE`` only while ``ENABLE`` is
+low and no work is outstanding. It writes neither ``NEXT_SPARE`` nor the
+indirection entry of the row under copy while ``COPY_BUSY`` is set. The engine
+takes a queued row in a cycle in which ``COPY_BUSY`` still reads zero, so
+``NEXT_SPARE`` is written only while ``CTRL.AUTO_RETIRE`` is clear and
+``STATUS`` shows an empty queue.
 
 Resets
 ------
@@ -494,7 +514,8 @@ including dirty check lines, so software flushes the cache before it resets
 the core. Payload registers (data, addresses, check bytes) keep stale values
 that no valid bit exposes.
 After release the block sweeps the indirection and error-counter macros to
-invalid in 64 cycles and sets ``STATUS.SWEEP_DONE``. Register accesses to
+invalid in 64 cycles and sets ``STATUS.SWEEP_DONE``. A swept entry reads as
+zero. Register accesses to
 ``TABLE_DATA`` wait until the sweep has ended. No scheduler transfer is accepted
 until ``CTRL.ENABLE`` is set. Software first programs ``CHECK_BASE``,
 ``SPARE_BASE`` and ``THRESHOLD``, reloads retired entries and ``NEXT_SPARE``,
