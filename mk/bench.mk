@@ -25,8 +25,11 @@ $(BENCH_CELLS):
 
 bench-build: $(BENCH_BINARY)
 
+# Verilator inlines every test task into one process of about 300,000 lines,
+# which takes gcc over 45 minutes at its default -Os and 3 minutes unoptimised.
 $(BENCH_BINARY): $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh) design.json
-	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
 	  --x-assign unique --x-initial unique --timescale 1ns/1ps \
 	  --top-module iecc_tb -Mdir $(BENCH_DIR)/obj -o Viecc_tb $(BENCH_INC) \
 	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
