@@ -3,10 +3,11 @@
 set ::iecc_scan_free 1
 source $::env(IECC_FUNC_SDC)
 
-# Sign-off holds scan_en constant in both modes (low in func, high in shift),
-# so no path from it is timed there. Here it would be timed against the core
-# period and would take the setup repair for its 21,000 loads.
-set_false_path -from [get_ports scan_en] ;# constant in every sign-off mode
+# Sign-off holds scan_en low in func. In shift it holds the scan flops' SE
+# pins instead and times scan_en only into the clock gates' test enables, at
+# the 10 ns shift period. Here it would be timed against the core period and
+# would take the setup repair for its 21,000 loads.
+set_false_path -from [get_ports scan_en] ;# only shift-period paths in sign-off
 
 # Repair splits every net over 24 loads while cells can still move. A net of
 # 32 loads over 48 um met the slew limit on its estimate and missed it once

@@ -6,8 +6,12 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode holds scan_en high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en] ;# shift mode
+# The scan flops' SE pins are held high, not scan_en itself. OpenSTA passes
+# no rising edge through an ICG whose SE is held at 1, so a constant on
+# scan_en would leave every flop behind a clock gate unclocked. The gates'
+# test enables are timed from scan_en instead.
+set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] ;# shift mode: every scan flop takes SI
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports {clk reg_clk}]
@@ -50,9 +54,14 @@ set_output_delay {*}$bus -min 0 $bus_outputs
 # the 2.5 ns output budget on the valid and ready outputs that rst_n gates.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}] ;# shift mode
 
-# the two clocks stay asynchronous in shift mode; the chains never cross
-# between them, and functional crossings keep the bound of the core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] ;# synchronized crossing
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] ;# synchronized crossing
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# synchronized crossing
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# synchronized crossing
+# The two clocks stay asynchronous in shift mode, and the chains never cross
+# between them. Crossings that start at a register keep the bound of the
+# core period. The paths from scan_en to the two clock gates of reg_clk
+# start at a port and are timed at the shift period instead, because the
+# 2.5 ns input delay alone exceeds that bound.
+set core_registers [all_registers -clock clk]
+set bus_registers [all_registers -clock reg_clk]
+set_max_delay 909 -ignore_clock_latency -from $core_registers -to [get_clocks reg_clk] ;# synchronized crossing
+set_max_delay 909 -ignore_clock_latency -from $bus_registers -to [get_clocks clk] ;# synchronized crossing
+set_false_path -hold -from $core_registers -to [get_clocks reg_clk] ;# synchronized crossing
+set_false_path -hold -from $bus_registers -to [get_clocks clk] ;# synchronized crossing

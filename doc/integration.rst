@@ -495,11 +495,29 @@ shifted through all eight chains.
      -
 
 The scan budgets count from the mean arrival at the port registers and
-assume the drivers and loads of Port budgets. In run route-12 every path
-met hold at every corner in both modes, the paths from the scan inputs
-included. The worst, into the scan input of
-``command_arbiter.phy_cmd_addr[8]``, met it at FF by 8.2 ps in both
-modes.
+assume the drivers and loads of Port budgets.
+
+The ``shift`` constraints hold the SE pin of every scan flop high and leave
+``scan_en`` itself free. OpenSTA passes no clock edge through an ``ICGx1``
+whose test enable is held at 1, so a constant on ``scan_en`` would leave
+every flop behind a clock gate, which is most of the block, untimed in the
+shift view. Instead, ``scan_en`` is timed to the test enable of every clock
+gate at the 10 ns shift period against ``clk``. This includes the two gates
+of ``reg_clk``, whose check therefore assumes that both clocks are in phase
+during shift.
+
+In run route-12 sign-off met hold at every corner in both modes, the paths
+from the scan inputs included. The worst, into the scan input of
+``command_arbiter.phy_cmd_addr[8]``, met it at FF by 8.2 ps in both modes.
+Sign-off times the flops behind the clock gates with its own copy of the
+kit's sequential cells. The shift view ``iecc_shift.sdc`` and the
+``shift`` port reports of run route-12 were still made from constraints
+that held ``scan_en`` at 1, so OpenSTA leaves the flops behind every clock
+gate untimed in them. Neither times every chain, so the SoC must not rely
+on them for shift timing. The paths from ``scan_en`` to the test enables of
+the clock gates have not yet been timed on a routed layout. Both limits
+remain until ``make signoff`` and ``make handoff-reports`` run again on the
+current constraints and rebuild the view and the reports.
 
 Supply
 ------
@@ -663,12 +681,13 @@ Hand-off views
 routed database that sign-off reads, into ``build/handoff`` before sign-off.
 ``make handoff-reports HANDOFF_RUN=NAME`` adds the reports once
 ``make signoff`` and the own checks have run on the same database. It stops
-when a report cannot be made: an input is missing, the routed database or
-GDS differs from the files whose digests sign-off recorded, or the layer
-check is older than the GDS or did not pass. Every file below comes from the
-ECO's result of run route-12, whose ``make signoff`` wrote the views and
-sign-off's files, and the reports were made on its build folder afterwards
-(``make handoff-reports HANDOFF_RUN=route-12``).
+when a report cannot be made: an input is missing, the routed database,
+GDS or the constraints of a mode differ from the files whose digests
+sign-off recorded, the view of a mode is older than its constraints, or the
+layer check is older than the GDS or did not pass. Every file below comes
+from the ECO's result of run route-12, whose ``make signoff`` wrote the views
+and sign-off's files, and the reports were made on its build folder
+afterwards (``make handoff-reports HANDOFF_RUN=route-12``).
 
 .. list-table::
    :header-rows: 1

@@ -1086,11 +1086,14 @@ Each exception in the constraints carries a written reason.
 
 The flow reads the ``func`` constraints with ``scan_en`` and the scan inputs
 left free, so that repair also sees the shift paths, and adds one exception of
-its own: no path from ``scan_en`` is timed. Sign-off holds ``scan_en`` by case
-analysis in both modes (low in ``func``, high in ``shift``), so no path from
-it exists in either, and the exception leaves out only what sign-off never
-times. Without it, the 21,000 loads of ``scan_en`` were timed against the core
-period and took the setup repair after the tree (run route-2).
+its own: no path from ``scan_en`` is timed. Sign-off holds ``scan_en`` low by
+case analysis in ``func``. In ``shift`` it holds the SE pin of every scan flop
+high and leaves ``scan_en`` free, because OpenSTA passes no clock edge through
+an ``ICGx1`` whose test enable is held at 1. The only paths from ``scan_en``
+there run to the test enables of the clock gates, at the 10 ns shift period,
+and the flow's exception leaves them out of repair. Without it, the 21,000
+loads of ``scan_en`` were timed against the core period and took the setup
+repair after the tree (run route-2).
 
 Setup and hold are repaired twice in the flow, after the tree on placement
 estimates and after global routing on its parasitics, each time with at most

@@ -14,8 +14,10 @@ HANDOFF_PORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 
 handoff-reports: handoff-signoff handoff-ports handoff-ir
 
-# A report must come from the database and GDS whose digests sign-off
-# recorded, so the target stops when the flow has run again since.
+# A report must come from the database, GDS and constraints whose digests
+# sign-off recorded, so the target stops when the flow has run again or the
+# constraints have changed since. The views of the modes must also have been
+# written after the last change to their constraints.
 handoff-inputs:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: HANDOFF_RUN must name the run"; exit 1; }
 	@test -f $(HANDOFF_SIGNOFF)/report.json || { echo "handoff: $(HANDOFF_SIGNOFF)/report.json not found"; exit 1; }
@@ -26,6 +28,14 @@ handoff-inputs:
 	    { echo "handoff: $$file is not the file that sign-off read"; exit 1; }; \
 	done
 	@cmp -s $(HANDOFF)/iecc.gds $(CHECK_GDS) || { echo "handoff: $(HANDOFF)/iecc.gds is missing or differs from $(CHECK_GDS)"; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  sdc=constraints/iecc_$$mode.sdc; \
+	  digest=$$(sha256sum < $$sdc | cut -d ' ' -f 1); \
+	  grep -q "\"$$sdc\": *\"$$digest\"" $(HANDOFF_SIGNOFF)/report.json || \
+	    { echo "handoff: sign-off did not read the current $$sdc"; exit 1; }; \
+	  test $(HANDOFF)/iecc_$$mode.sdc -nt $$sdc || \
+	    { echo "handoff: $(HANDOFF)/iecc_$$mode.sdc is missing or older than $$sdc (make handoff-views)"; exit 1; }; \
+	done
 	@test $(BUILD)/check_gds_layers.log -nt $(CHECK_GDS) || { echo "handoff: $(BUILD)/check_gds_layers.log is missing or older than $(CHECK_GDS)"; exit 1; }
 	@tail -n 1 $(BUILD)/check_gds_layers.log | grep -q "^PASS: .* $(CHECK_GDS)$$" || \
 	  { echo "handoff: $(BUILD)/check_gds_layers.log does not end with PASS for $(CHECK_GDS)"; exit 1; }

@@ -106,12 +106,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename check_$command $command
 }
 
-# No unconstrained endpoint, and no input without a delay. OpenSTA passes no clock edge through an ICG whose
-# SE is held at 1, so in shift mode the registers behind every clock gate
-# would read as unclocked: scan_en is released for this count.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
+# no unconstrained endpoint, and no input without a delay
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_input_delay
 set report [sta::redirect_string_end]
