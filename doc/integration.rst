@@ -362,8 +362,8 @@ Resets
      - resets in the block
    * - ``rst_n``
      - ``clk``
-     - the core, apart from the acknowledge and read-data registers on the
-       ``clk`` side of the register bridge
+     - the core, apart from the acknowledge on the ``clk`` side of the
+       register bridge
    * - ``reg_rst_n``
      - ``reg_clk``
      - the register-port logic on both sides of the crossing

@@ -188,19 +188,17 @@ module iecc_indirection_table (
             register_pending <= 1'b0;
             register_way <= register_index[7:6];
             own_enable <= 1'b1;
-            own_write[register_index[7:6]] <= register_write;
             own_address <= register_index[5:0];
             own_write_data <= register_write_data;
             state <= TABLE_REGISTER;
           end
         end
         TABLE_REGISTER: begin
-          // the write or read happens in this cycle
-          if (own_write != 4'd0) begin
-            register_done <= 1'b1;
-          end else begin
-            register_read_wait <= 1'b1;
-          end
+          // a write first reads its entry and writes it in the next stolen
+          // cycle, because the macro's read data is undefined in a write cycle
+          own_enable <= register_write;
+          own_write[register_way] <= register_write;
+          register_read_wait <= 1'b1;
           state <= TABLE_FINISH;
         end
         TABLE_ALLOCATE_READ: begin

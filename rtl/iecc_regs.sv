@@ -93,6 +93,7 @@ module iecc_regs (
   logic [27:0] request_wdata;
   logic        ack_seen;
   logic        ack;
+  logic        answer;
   logic        answer_clk;
   logic        irq_seen;
 
@@ -112,6 +113,7 @@ module iecc_regs (
   logic        offer_access;
   logic        offer_answered;
   logic        finish;
+  logic        result;
   logic        mapped;
   logic [31:0] read_value;
   logic        core_ack;
@@ -177,10 +179,14 @@ module iecc_regs (
   // the synchronizer output drops reg_ack as soon as reg_rst_n falls
   assign reg_ack = ack && port_reset_n;
 
+  // read data loads only at the edge that raises reg_ack, never under reset,
+  // so that reg_rdata holds while reg_ack is low
+  assign answer = ack_seen && !ack && port_reset_n;
+
   iecc_clock_gate answer_gate (
     .clk         (reg_clk),
-    .enable      (ack_seen && !ack),
-    .reset       (port_reset),
+    .enable      (answer),
+    .reset       (1'b0),
     .test_enable (test_enable),
     .gated_clk   (answer_clk)
   );
@@ -189,10 +195,10 @@ module iecc_regs (
     reg_rdata <= core_rdata;
   end
 
-  always_ff @(posedge answer_clk) begin
+  always_ff @(posedge reg_clk) begin
     if (port_reset) begin
       reg_error <= 1'b0;
-    end else begin
+    end else if (answer) begin
       reg_error <= core_error;
     end
   end
@@ -320,6 +326,16 @@ module iecc_regs (
     endcase
   end
 
+  // the old value of a word is taken in the cycle in which a write to it
+  // takes effect, and a table entry when the table has read it
+  always_comb begin
+    case (state)
+      DECODE: result = !table_access;
+      TABLE: result = table_request_done;
+      default: result = 1'b0;
+    endcase
+  end
+
   // answer on clk, reset by the register-port reset alone
   always_ff @(posedge clk) begin
     if (bridge_reset) begin
@@ -333,8 +349,8 @@ module iecc_regs (
 
   iecc_clock_gate result_gate (
     .clk         (clk),
-    .enable      (finish),
-    .reset       (bridge_reset),
+    .enable      (result),
+    .reset       (1'b0),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
