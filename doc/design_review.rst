@@ -460,3 +460,89 @@ moderate findings with a failing case on a routed or placed database.
      - run route-12, one ``make signoff`` run to its end: the second attempt
        set the obstruction, the net moved to the other side of the pad, and
        the third attempt, with obstructions on both sides, routed clean
+
+Findings at the ports
+---------------------
+
+Directed cases at the ports and registers of the routed design found the
+faults below. Each row's case is a run of the bench that fails on the RTL of
+release 1.0 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Three reads of one set back to back, then ``CTRL.FLUSH``. The third
+       read waits at cycle 1 for a way, the flush holds every miss from its
+       write on and waits for the pipeline to empty, so ``FLUSH_BUSY`` stays
+       set and no command leaves. A retired row's late lookup that misses
+       hangs the same way.
+     - serious
+     - Misses are held only once the flush's wait for accepted work is over
+       (Specification, Line fills and write-backs).
+     - ``misses`` (a flush behind a miss waiting for its way, and behind
+       the late lookup of a retired row)
+   * - P2
+     - ``CTRL.FLUSH`` written in the cycle in which a copy burst's entry is
+       taken. The flush holds that burst's copy read and waits for the copy
+       entry's update, which needs the copy read's data.
+     - serious
+     - A flush no longer holds the copy read of a burst whose entry has been
+       taken, and copy entries wait for the flush.
+     - ``retire`` (flushes written 0 to 23 cycles after copy writes)
+   * - P3
+     - A read of a retired row whose late lookup needs a way in a set that
+       a running copy uses. One way is held by the copy entry's update, the
+       other by the copy read, which passed cycle 1 while the read was at
+       cycle 2 and waits behind it.
+     - serious
+     - A copy read does not pass cycle 1 while any request is at cycle 2,
+       and no copy entry is looked up while a remapped request is queued
+       (Specification, Ordering rules, rule 3).
+     - ``copy_writebacks`` (reads of a retired row in a copy's sets)
+   * - P4
+     - With ``phy_cmd_ready`` low, ``FLUSH_DONE`` and ``COPY_DONE`` were set
+       and write beats were offered on ``phy_wdata`` while their command was
+       still waiting on ``phy_cmd``, and up to 10 beats were held without a
+       transferred command.
+     - serious
+     - The arbiter registers each transfer on ``phy_cmd`` and reports it
+       one cycle later. Write beats, the end of a flush, the copy pointer
+       and the copy's retirement follow that report (Specification, Request
+       pipeline).
+     - ``misses``, ``hazards`` and ``retire`` (directed cases with
+       ``phy_cmd_ready`` held low), and the bench's PHY model and port
+       checks in every run
+   * - P5
+     - A write of ``RETIRE_ROW`` returned the new row, and a write of
+       ``TABLE_DATA`` returned the last entry read, not the word's value
+       before the write.
+     - moderate
+     - The old value is taken in the cycle in which the write takes effect,
+       and a table write reads its entry in one stolen cycle and writes it
+       in the next.
+     - ``reg_port``, and the old-value check of every register write in
+       every run
+   * - P6
+     - A ``reg_rst_n`` pulse with no access open changed ``reg_rdata``
+       while ``reg_ack`` was low, sampled without synchronization from a
+       word that changed on ``clk``.
+     - serious
+     - The read data on both sides is loaded only for an answer, and its
+       clock gates no longer open for a reset.
+     - ``reg_port``, and the port check on ``reg_rdata`` in every run
+   * - P7
+     - The shift constraints held ``scan_en`` at 1, which reached every
+       ``ICGx1`` test enable, so OpenSTA passed no clock edge to the flops
+       behind the gates and left 28,334 endpoints of the placed design
+       unconstrained in the delivered shift view.
+     - serious
+     - The shift constraints hold the SE pins of the scan flops and leave
+       ``scan_en`` free (Specification, Timing budgets).
+     - the flow check in CI, which reads the shift constraints as delivered

@@ -272,7 +272,8 @@ commands in issue order. For each read command it returns two beats on
 ``phy_wdata``, in the order of the write commands. ``phy_wdata_mask`` carries
 byte enables. A write command is issued only when both of its beats are
 buffered and are the next write beats to leave, so the PHY never waits for
-write data of an issued command. The first beat of a write is offered on
+write data of an issued command. No write beat is offered on ``phy_wdata``
+before its command has been transferred on ``phy_cmd``. The first beat of a write is offered on
 ``phy_wdata`` at most four edges after its command transfer, or after the
 previous write beat was taken if that is later, and the second beat follows it
 directly unless ``phy_wdata_ready`` is low.
@@ -419,8 +420,9 @@ replacement. Its contents are not visible through registers. A flush
 (``CTRL.FLUSH``) writes back every dirty line and leaves the lines valid and
 clean. A ``CTRL.FLUSH`` written while ``FLUSH_BUSY`` is set is ignored. While
 ``FLUSH_BUSY`` is set no scheduler request is accepted, but write beats still
-are. Requests accepted before the flush complete first. ``FLUSH_DONE`` is set
-when the last write-back command has been issued.
+are. Requests accepted before the flush complete first. ``FLUSH_DONE`` is set,
+and ``FLUSH_BUSY`` cleared, once the last write-back command has been
+transferred on ``phy_cmd``.
 
 Check-cache throughput depends on the traffic. Check words alternate between
 the two macros by burst address bit 0. A read hit takes one macro access, a
@@ -474,8 +476,8 @@ copying) into the lowest-numbered invalid way of R's set, advances
 copies the 32 bursts of R to spare row S in order. Each burst is read,
 corrected, and written in full to S with new check bytes. An uncorrectable
 lane is written with its data and its check byte as read, so it stays
-uncorrectable in the spare. When the last copy write has been issued,
-the entry state becomes retired and ``IRQ_STATUS.COPY_DONE`` is set. A copy
+uncorrectable in the spare. Once the last copy write has been transferred
+on ``phy_cmd``, the entry state becomes retired and ``IRQ_STATUS.COPY_DONE`` is set. A copy
 pauses between bursts while a flush runs.
 
 While row R is being copied, with the copy pointer at burst k:
@@ -483,7 +485,7 @@ While row R is being copied, with the copy pointer at burst k:
 - a scheduler read of R.j goes to S.j when j is below k, else to R.j;
 - a scheduler write of R.j goes to both R.j and S.j, R first;
 - a scheduler write of R.k while burst k is between its copy read and its copy
-  write waits until the copy write has been issued.
+  write waits until the copy write has been transferred on ``phy_cmd``.
 
 Once the entry is retired every scheduler command to R goes to S. The copy
 engine takes every request slot that the scheduler leaves free, and the copy
@@ -525,12 +527,14 @@ write beats; work already accepted completes.
 ``reg_rst_n`` resets the register-port logic on both sides of the crossing.
 The core's registers keep their values. A request in flight when
 ``reg_rst_n`` falls completes inside the core, and its acknowledge is dropped.
-``reg_ack`` is low while ``reg_rst_n`` is low.
+``reg_ack`` is low while ``reg_rst_n`` is low. ``reg_error`` is cleared and
+``reg_rdata`` keeps its value.
 
 A register request made while ``rst_n`` is low waits, and is answered after
 the core reset ends, with the reset values. A request already answered before
-``rst_n`` fell completes with its data, since the acknowledge and read data on
-the core side are reset by the register-port reset only. A ``TABLE_DATA`` or
+``rst_n`` fell completes with its data, since the acknowledge on the core side is
+reset by the register-port reset only, and the read data on either side is
+loaded only for an answer. A ``TABLE_DATA`` or
 ``RETIRE_ROW`` access still running in the core when ``rst_n`` falls is
 started again after the reset, so a table write can take place twice and a
 row can be offered twice. After a ``reg_rst_n`` reset, such an access

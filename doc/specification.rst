@@ -88,9 +88,10 @@ the macros. The hold-buffer and check-cache macros keep stale contents that
 nothing reads, because the pointers and tags that address them are cleared.
 The six 64x28 macros are swept to invalid after release, one set in each of
 64 cycles and in all six at once. The block then waits for ``ENABLE``. The
-acknowledge and read-data registers on the ``clk`` side of the bridge are reset
-by ``reg_rst_n``, which reaches that side through a synchronizer, and not by
-``rst_n``. What each reset alone does at the ports is specified in Interface,
+acknowledge on the ``clk`` side of the bridge is reset by ``reg_rst_n``, which
+reaches that side through a synchronizer, and not by ``rst_n``. The read-data
+registers on both sides have no reset and are loaded only for an answer, so
+their clock gates do not open for a reset. What each reset alone does at the ports is specified in Interface,
 section Resets.
 
 Address map and check carve-out
@@ -355,6 +356,16 @@ Cycles are counted from the edge at which ``sch_req`` is accepted (cycle 0).
 Without contention a remapped command leaves 4 cycles after its request. The
 limit is 5 cycles, measured by the latency run.
 
+A command is issued when the command arbiter loads it into the ``phy_cmd``
+output register or the skid behind it, and transferred at the edge at which
+``phy_cmd_ready`` takes it from the output register. Commands transfer in
+issue order, so the ordering rules, the read credits and the order of fills
+and write-backs count from issue. What is seen at the ports and registers
+counts from the transfer, which the arbiter registers and reports one cycle
+later. In that cycle at the earliest, the command's write beats leave the
+write data buffer, a flush's write-back job ends and the copy pointer moves
+past its burst.
+
 Write path
 ~~~~~~~~~~
 
@@ -475,7 +486,9 @@ row's line and the late lookup of a write's second row), so each dirty victim
 has its own job. The second job waits in the queue, with its way already
 allocated and pinned, until the first write-back has left the buffer. The
 engine waits only for the PHY to take commands and write beats and to return
-fill data, never for a lookup, so the queue cannot deadlock.
+fill data, never for a lookup, so the queue cannot deadlock. A lookup that
+waits for a way waits for work ahead of it, apart from the one way that rule
+3 of Ordering rules allows, so the lookups cannot deadlock either.
 
 The run ``copy_writebacks`` first retires two rows while both ways of every set
 that their own and their spare's check lines map to are dirty, with reads
@@ -492,26 +505,37 @@ that the bench runs), on the RTL with the late lookup's own-pin rule.
    :widths: 40 15 15 15 15
 
    * - case
-     - first write-back issued
+     - first write-back transferred
      - its data taken
-     - second write-back issued
+     - second write-back transferred
      - row line filled
    * - same sets, PHY latency 40, write data held for 150 cycles
      - 6
      - 187 to 191
      - 194 to 198
-     - 235 to 240
+     - 235 to 239
    * - different sets, PHY latency 60, write data taken on 25% of cycles and
        commands on 85%
      - 5 to 6
-     - 9 to 14
-     - 17 to 19
-     - 77 to 82
+     - 10 to 16
+     - 18 to 20
+     - 78 to 84
 
 Cycles are counted from the copy read of the burst. The second write-back
 follows as soon as the first has left the buffer, and the row line's fill
 then waits for the spare line's fill to return. Every read, the spare row and
 every check line matched the reference model.
+
+A flush (``CTRL.FLUSH``) first waits for the work accepted before it, until
+the request pipeline and the command arbiter are empty, no lookup is being
+applied, the update queue and the job queue are empty, the line engine is
+idle and no fill is outstanding. While ``FLUSH_BUSY`` is set no scheduler
+request is accepted and no copy entry is looked up, so a copy pauses before
+its next burst. The accepted work runs on during the wait and may still
+miss, at cycle 1, at a late lookup or in the copy read of a burst whose copy
+entry has been taken. The flush then queues a write-back job for every dirty
+line. From then until it ends nothing is left to look up, and the lookups
+are not ready for a miss.
 
 Ordering rules
 --------------
@@ -532,10 +556,16 @@ models found and the choices made in writing them.
    until that request has made its cache access, and while the line has a
    pending fill, queued updates or uncaptured reads. A pinned line is never
    chosen as a victim. A miss whose set has both ways pinned waits at
-   cycle 1. Only requests past cycle 1 pin a line or hold a queue entry, so the
-   queue cannot wait on a line that waits on the queue. The late lookup at
-   cycle 3 is the one lookup behind cycle 1, and the rule for its own pin
-   below keeps it from waiting on the queue.
+   cycle 1. A lookup can find at most one way of its set held by work that
+   waits for it. A miss at cycle 1 can find a way held by a copy entry that
+   was looked up while it waited, since the copy read is behind it. The late
+   lookup at cycle 3 can find a way held by the request that passed cycle 1
+   while it was at cycle 2, or by a copy entry whose update waits for its
+   copy read or for the late read. The two never meet, because a copy read
+   does not pass cycle 1 while any request is at cycle 2 and no copy entry is
+   looked up while a remapped request is queued. The late lookup's other way
+   is then free of such work or holds its own first line, which the rules
+   for its own pin and entry below cover.
 #. A dirty victim is read into the write-back buffer before any fill data is
    written into its way, and its write-back command is issued before the fill
    command. A miss on a line that is still in the write-back buffer, or whose
@@ -543,8 +573,9 @@ models found and the choices made in writing them.
    issued.
 #. A row copy from R to S proceeds burst by burst with a copy read of R.k,
    correction and a copy write of S.k. The copy pointer moves past k when the
-   copy write of S.k is issued. Scheduler reads and writes of the row follow
-   the pointer as specified in Interface, section Errors and retirement.
+   copy write of S.k has transferred. Scheduler reads and writes of the row
+   follow the pointer as specified in Interface, section Errors and
+   retirement.
 #. A burst with an uncorrectable lane is copied with its raw data and raw
    check bytes, so it stays uncorrectable in the spare.
 #. A new indirection entry is written in a stolen request cycle, and the
@@ -558,7 +589,7 @@ models found and the choices made in writing them.
    they filled the update queue, which then held cycle 1 against the copy
    read. The run ``retire`` has that case.
 #. Write beats leave in write-command order. A scheduler write beat is held in
-   the write data buffer until its command has been issued, and
+   the write data buffer until its command has transferred, and
    ``sch_wdata_ready`` falls when the buffer is full.
 
 The rules leave some points open. The protocol models settled them as follows,
@@ -614,8 +645,8 @@ and the RTL implements them unless noted.
   each row) and sends its beats twice, R first. A copy read of R.k waits while
   a write of R.k has passed its lookup without issuing its commands, and while
   the word of R.k has an unapplied entry.
-- Write beats of every kind enter the write-beat stream when their command is
-  issued.
+- Write beats of every kind take their place in the write-beat stream when
+  their command is issued and leave it after the command has transferred.
 - The message model needs a write-back buffer of two lines, because a copy
   read or a write to a row under copy can evict two dirty lines in one
   lookup. The RTL keeps one write-back line and a queue of line jobs that
@@ -646,7 +677,7 @@ copies the row's 32 bursts in order. A copy read passes the hold buffer and
 the decoder like a scheduler read. Its corrected data is encoded again and
 written to the spare burst as a full write, and its check word goes through
 the update queue like that of a full scheduler write. The entry's state
-becomes retired when the last copy write has been issued.
+becomes retired when the last copy write has transferred.
 
 Floorplan
 ---------

@@ -185,7 +185,7 @@ module iecc #(
   logic        copy_request_fired;
   logic        copy_write_valid;
   logic [27:0] copy_write_addr;
-  logic        copy_write_issue;
+  logic        copy_write_transferred;
   logic        copy_full;
   logic        copy_free;
   logic        copy_active;
@@ -263,7 +263,7 @@ module iecc #(
     .copy_request_fired    (copy_request_fired),
     .copy_write_valid      (copy_write_valid),
     .copy_write_addr       (copy_write_addr),
-    .copy_write_issue      (copy_write_issue),
+    .copy_write_transferred(copy_write_transferred),
     .copy_full             (copy_full),
     .copy_active           (copy_active),
     .copy_row              (copy_row),
@@ -419,6 +419,7 @@ module iecc #(
   logic         writeback_command_valid;
   logic [27:0]  writeback_command_addr;
   logic         writeback_issue;
+  logic         writeback_transferred;
   logic [511:0] writeback_data;
   logic         writeback_sent;
   logic         fill_beat_valid;
@@ -477,6 +478,7 @@ module iecc #(
     .writeback_command_valid (writeback_command_valid),
     .writeback_command_addr  (writeback_command_addr),
     .writeback_command_issue (writeback_issue),
+    .writeback_command_transferred (writeback_transferred),
     .writeback_data          (writeback_data),
     .writeback_sent          (writeback_sent),
     .fill_beat_valid         (fill_beat_valid),
@@ -500,6 +502,7 @@ module iecc #(
   logic        write_issue;
   logic [1:0]  write_source;
   logic        write_keep;
+  logic        write_transferred;
 
   iecc_command_arbiter command_arbiter (
     .clk                 (clk),
@@ -523,7 +526,6 @@ module iecc #(
     .writeback_issue     (writeback_issue),
     .copy_write_valid    (copy_write_valid),
     .copy_write_addr     (copy_write_addr),
-    .copy_write_issue    (copy_write_issue),
     .read_credit         (read_credit),
     .write_burst_ready   (write_burst_ready),
     .write_order_space   (write_order_space),
@@ -535,6 +537,9 @@ module iecc #(
     .write_issue         (write_issue),
     .write_source        (write_source),
     .write_keep          (write_keep),
+    .write_transferred   (write_transferred),
+    .writeback_transferred (writeback_transferred),
+    .copy_write_transferred (copy_write_transferred),
     .phy_cmd_valid       (phy_cmd_valid),
     .phy_cmd_ready       (phy_cmd_ready),
     .phy_cmd_write       (phy_cmd_write),
@@ -608,6 +613,7 @@ module iecc #(
     .write_issue     (write_issue),
     .write_source    (write_source),
     .write_keep      (write_keep),
+    .write_transferred (write_transferred),
     .copy_beat_valid (copy_beat_valid),
     .copy_beat       (copy_beat),
     .copy_beat_data  (copy_beat_data),

@@ -61,6 +61,7 @@ module iecc_check_cache #(
   output logic         writeback_command_valid,
   output logic [27:0]  writeback_command_addr,
   input  logic         writeback_command_issue,
+  input  logic         writeback_command_transferred,
   output logic [511:0] writeback_data,
   input  logic         writeback_sent,
 
@@ -143,6 +144,7 @@ module iecc_check_cache #(
   logic                job_push_flush;
   logic                job_push;
   logic                job_pop;
+  logic                flush_holding;
 
   // The outcome of a lookup is registered and applied in the next cycle.
   // Meanwhile the next lookup sees the applied line through a bypass.
@@ -298,7 +300,7 @@ module iecc_check_cache #(
       if (side_hit[c]) begin
         side_ready[c] = !(side_read[c] & pins_full[hit_way]) & !(side_allocates[c] & !entry_free_any);
       end else begin
-        side_ready[c] = !way_pinned[victim_way] & !jobs_full & !flush_busy & !(side_allocates[c] & !entry_free_any);
+        side_ready[c] = !way_pinned[victim_way] & !jobs_full & !flush_holding & !(side_allocates[c] & !entry_free_any);
       end
     end
   end
@@ -1059,7 +1061,7 @@ module iecc_check_cache #(
         end
       end
       ENGINE_WRITEBACK: begin
-        if (writeback_command_issue && !job_fill[job_head]) begin
+        if (writeback_command_transferred && !job_fill[job_head]) begin
           job_pop = 1'b1;
         end
       end
@@ -1116,9 +1118,14 @@ module iecc_check_cache #(
             engine_state <= ENGINE_WRITEBACK;
           end
         end
+        // A fill only has to follow its write-back on phy_cmd, but a flush's
+        // write-back is its job's last step and must have transferred before
+        // the flush can end.
         ENGINE_WRITEBACK: begin
-          if (writeback_command_issue) begin
-            engine_state <= job_fill[job_head] ? ENGINE_FILL : ENGINE_IDLE;
+          if (job_fill[job_head] && writeback_command_issue) begin
+            engine_state <= ENGINE_FILL;
+          end else if (!job_fill[job_head] && writeback_command_transferred) begin
+            engine_state <= ENGINE_IDLE;
           end
         end
         ENGINE_FILL: begin
@@ -1250,10 +1257,15 @@ module iecc_check_cache #(
   assign flush_scanning = flush_state == FLUSH_SCAN;
   assign flush_dirty = line_valid[flush_index[SET_BITS]][flush_index[SET_BITS-1:0]]
                        & line_dirty[flush_index[SET_BITS]][flush_index[SET_BITS-1:0]];
-  // a miss never fires during a flush, because the lookup is not ready for one
+
+  // Misses are held only after the wait, since the work that the flush waits
+  // for may still miss.
+  assign flush_holding = (flush_state == FLUSH_SCAN) | (flush_state == FLUSH_DRAIN);
+
+  // a miss never fires while dirty lines are queued, because the lookup is not ready for one
   assign job_push_flush = flush_scanning & flush_dirty & (job_count != 3'(JOBS));
 
-  // flush_busy has its own flop, because it gates the lookup and the copy engine
+  // flush_busy has its own flop, because it gates the request pipeline and the copy engine
   logic flush_ending;
 
   assign flush_ending = (flush_state == FLUSH_DRAIN) & (job_count == 3'd0) & (engine_state == ENGINE_IDLE) & !job_push_flush;

@@ -24,7 +24,6 @@ module iecc_command_arbiter (
   output logic        writeback_issue,
   input  logic        copy_write_valid,
   input  logic [27:0] copy_write_addr,
-  output logic        copy_write_issue,
 
   // conditions for issue
   input  logic        read_credit,
@@ -40,6 +39,11 @@ module iecc_command_arbiter (
   output logic        write_issue,
   output logic [1:0]  write_source,
   output logic        write_keep,
+
+  // write commands taken on phy_cmd, one cycle after the transfer
+  output logic        write_transferred,
+  output logic        writeback_transferred,
+  output logic        copy_write_transferred,
 
   output logic        phy_cmd_valid,
   input  logic        phy_cmd_ready,
@@ -68,12 +72,15 @@ module iecc_command_arbiter (
   // command output register and skid
   logic        out_valid;
   logic        out_write;
+  logic [1:0]  out_source;
   logic [27:0] out_addr;
   logic        skid_valid;
   logic        skid_write;
+  logic [1:0]  skid_source;
   logic [27:0] skid_addr;
   logic        slot_free;
 
+  logic        copy_write_issue;
   logic        issue;
   logic        issue_write;
   logic [27:0] issue_addr;
@@ -155,31 +162,59 @@ module iecc_command_arbiter (
     if (reset) begin
       out_valid <= 1'b0;
       out_write <= 1'b0;
+      out_source <= SOURCE_SCHEDULER;
       out_addr <= 28'd0;
       skid_valid <= 1'b0;
       skid_write <= 1'b0;
+      skid_source <= SOURCE_SCHEDULER;
       skid_addr <= 28'd0;
     end else begin
       if (!out_valid || phy_cmd_ready) begin
         if (skid_valid) begin
           out_valid <= 1'b1;
           out_write <= skid_write;
+          out_source <= skid_source;
           out_addr <= skid_addr;
           skid_valid <= issue;
           skid_write <= issue_write;
+          skid_source <= write_source;
           skid_addr <= issue_addr;
         end else begin
           out_valid <= issue;
           out_write <= issue_write;
+          out_source <= write_source;
           out_addr <= issue_addr;
         end
       end else if (issue) begin
         skid_valid <= 1'b1;
         skid_write <= issue_write;
+        skid_source <= write_source;
         skid_addr <= issue_addr;
       end
     end
   end
+
+  // The transfer is registered before anything acts on it, so phy_cmd_ready
+  // reaches one more flop and no further logic.
+  logic       transferred;
+  logic       transferred_write;
+  logic [1:0] transferred_source;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      transferred <= 1'b0;
+      transferred_write <= 1'b0;
+      transferred_source <= SOURCE_SCHEDULER;
+    end else begin
+      transferred <= out_valid & phy_cmd_ready;
+      transferred_write <= out_write;
+      transferred_source <= out_source;
+    end
+  end
+
+  assign write_transferred = transferred & transferred_write;
+  assign writeback_transferred = write_transferred & (transferred_source == SOURCE_WRITEBACK);
+  assign copy_write_transferred = write_transferred & (transferred_source == SOURCE_COPY);
 
   assign phy_cmd_valid = out_valid & reset_n;
   assign phy_cmd_write = out_write;

@@ -49,7 +49,7 @@ module iecc_copy_engine #(
   input  logic        copy_request_fired,
   output logic        copy_write_valid,
   output logic [27:0] copy_write_addr,
-  input  logic        copy_write_issue,
+  input  logic        copy_write_transferred,
   input  logic        copy_full,
 
   // state seen by the request pipeline
@@ -183,7 +183,7 @@ module iecc_copy_engine #(
         end
       end
       COPY_WAIT: begin
-        if (copy_write_issue) begin
+        if (copy_write_transferred) begin
           entry_turn_next = copy_pointer != 6'd31;
         end
       end
@@ -285,7 +285,7 @@ module iecc_copy_engine #(
           end
         end
         COPY_WAIT: begin
-          if (copy_write_issue) begin
+          if (copy_write_transferred) begin
             copy_pointer <= copy_pointer + 6'd1;
             copy_entry_select <= set_select({spare_base, spare, copy_pointer[4:0] + 5'd1});
             state <= (copy_pointer == 6'd31) ? COPY_RETIRE : COPY_ENTRY;

@@ -153,9 +153,10 @@ module iecc_request_pipeline #(
   // slot ahead of both. The twin entries of writes to the burst that pass
   // cycle 1 between the copy entry and the copy read wait for the copy
   // entry, and enough of them fill the update queue while the copy read
-  // waits behind them.
+  // waits behind them. A flush does not hold the copy read either, because
+  // its copy entry is already taken and the flush waits for that entry.
   assign s1_free = !s1_valid | s1_fire;
-  assign copy_waiting = copy_request_valid & !flush_busy;
+  assign copy_waiting = copy_request_valid;
   assign copy_first = copy_waiting;
   assign take_skid = s1_free & skid_valid & !copy_first;
   assign take_port = s1_free & !skid_valid & accept & !copy_first;
@@ -259,13 +260,14 @@ module iecc_request_pipeline #(
   logic [2:0]  head_entry_in;
   logic        late_fire;
   logic        twin_pending;
+  logic        copy_read_wait;
 
   // the cache has one lookup port; remapped requests in cycle 3 and copy entries take it first
   assign space = (2'(s2_valid) + q_count) <= 2'(QUEUE - 1);
   assign table_lookup_valid = s1_valid;
   assign table_lookup_set = s1_addr[10:5];
-  assign copy_lookup = !head_late & copy_entry_valid;
-  assign s1_lookup = !head_late & !copy_entry_valid & !late_pending & !twin_pending;
+  assign copy_lookup = !head_late & copy_entry_valid & !late_pending;
+  assign s1_lookup = !head_late & !copy_entry_valid & !late_pending & !twin_pending & !copy_read_wait;
   assign s1_fire = s1_valid & s1_lookup & !table_steal & space & cache_lookup_ready;
 
   // A write of the row under copy keeps the entry of its first line until its
@@ -273,6 +275,14 @@ module iecc_request_pipeline #(
   // other way of that set first. Cycle 1 stays idle behind every write at
   // cycle 2 while a copy runs, since the match is known only after the compare.
   assign twin_pending = s2_valid & s2_write & copy_active;
+
+  // A late lookup can find one way of its set held by work behind it: the
+  // request that passed cycle 1 while it was at cycle 2, or a copy entry
+  // whose update waits for its copy read or for the late read. If both met,
+  // no way would come free. The remap is known only after the compare, so a
+  // copy read waits behind any request at cycle 2, and a copy entry waits
+  // while a remapped request is queued.
+  assign copy_read_wait = s1_copy & s2_valid;
   assign copy_entry_fire = copy_lookup & cache_lookup_copy_ready;
 
   // the cache looks up all three addresses and takes the late one first, then the copy entry

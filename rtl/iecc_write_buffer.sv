@@ -24,6 +24,7 @@ module iecc_write_buffer (
   input  logic         write_issue,
   input  logic [1:0]   write_source,
   input  logic         write_keep,
+  input  logic         write_transferred,
 
   input  logic         copy_beat_valid,
   input  logic         copy_beat,
@@ -58,6 +59,7 @@ module iecc_write_buffer (
   logic [3:0]   credit_used;
   logic         ready;
   logic         accept;
+  logic         beat_free;
   logic         burst_free;
 
   assign sch_wdata_ready = ready & reset_n;
@@ -66,7 +68,7 @@ module iecc_write_buffer (
 
   logic [3:0] used_next;
 
-  assign used_next = credit_used + 4'(accept) - (burst_free ? 4'd2 : 4'd0);
+  assign used_next = credit_used + 4'(accept) - 4'(beat_free);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -122,10 +124,14 @@ module iecc_write_buffer (
 
   assign burst_ready = (command_ptr != transfer_ptr);
 
-  // write command order
+  // Write commands join the order when the arbiter loads them, and their
+  // beats leave once the transfer on phy_cmd is reported, in that cycle at the
+  // earliest. A scheduler beat returns its credit as it leaves, so that eight
+  // credits still cover the loop from sch_wdata to phy_wdata at one beat a cycle.
   logic [1:0] order_source [ORDERS];
   logic       order_keep [ORDERS];
   logic [3:0] order_head;
+  logic [3:0] order_transferred;
   logic [3:0] order_tail;
   logic       order_valid;
   logic       send_beat;
@@ -133,7 +139,7 @@ module iecc_write_buffer (
   logic       send_last;
 
   assign order_space = (order_tail - order_head) < 4'(ORDERS);
-  assign order_valid = order_head != order_tail;
+  assign order_valid = (order_head != order_transferred) | write_transferred;
 
   // copy burst
   logic [255:0] copy_data [2];
@@ -196,7 +202,8 @@ module iecc_write_buffer (
     endcase
   end
 
-  assign burst_free = send_last & head_source_scheduler & !order_keep[order_head[2:0]];
+  assign beat_free = send & head_source_scheduler & !order_keep[order_head[2:0]];
+  assign burst_free = beat_free & send_beat;
   assign writeback_sent = send_last & (order_source[order_head[2:0]] == 2'd2);
   assign copy_free = !copy_count_full;
 
@@ -208,6 +215,7 @@ module iecc_write_buffer (
       transfer_ptr <= 3'd0;
       send_ptr <= 3'd0;
       order_head <= 4'd0;
+      order_transferred <= 4'd0;
       order_tail <= 4'd0;
       send_beat <= 1'b0;
       copy_count_full <= 1'b0;
@@ -231,6 +239,9 @@ module iecc_write_buffer (
         if (write_source == SOURCE_SCHEDULER && !write_keep) begin
           command_ptr <= command_ptr + 3'd1;
         end
+      end
+      if (write_transferred) begin
+        order_transferred <= order_transferred + 4'd1;
       end
       if (send) begin
         send_beat <= ~send_beat;
