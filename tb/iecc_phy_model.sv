@@ -43,6 +43,7 @@ module iecc_phy_model (
   int           last_paid = 0;
   int           reported_wait = -1;
   bit           ready_failed = 0;
+  bit           early_failed = 0;
 
   function automatic bit in_carve_out(addr_t address);
     addr_t offset = address - model.check_base;
@@ -96,6 +97,7 @@ module iecc_phy_model (
       prepaid = 0;
       reported_wait = -1;
       ready_failed = 0;
+      early_failed = 0;
       commands_outstanding = 0;
       read_beats_owed = 0;
       write_beats_owed = 0;
@@ -140,6 +142,11 @@ module iecc_phy_model (
             void'(owed.pop_front());
           end
         end else begin
+          // paired with the next write command all the same, so that the run goes on
+          if (!early_failed)
+            fail($sformatf("write beat %h taken on phy_wdata before its write command transferred on phy_cmd",
+                           phy_wdata_data[63:0]));
+          early_failed = 1;
           prepaid++;
         end
       end else if (phy_wdata_ready && owed.size() > 0) begin

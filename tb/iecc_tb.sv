@@ -199,6 +199,10 @@ module iecc_tb;
     finish_run();
   end
 
+  function automatic string case_text();
+    return case_name == "" ? "" : $sformatf(" in case %s", case_name);
+  endfunction
+
   // watchdogs: a bound on the whole run and on any stretch without progress
   realtime run_limit_ns = 150000.0;
   int      stalled_cycles = 0;
@@ -206,7 +210,7 @@ module iecc_tb;
   initial begin
     void'($value$plusargs("limit_ns=%f", run_limit_ns));
     #(run_limit_ns);
-    fail($sformatf("watchdog: run still going after %0.0f ns", run_limit_ns));
+    fail($sformatf("watchdog: run still going after %0.0f ns%s", run_limit_ns, case_text()));
     finish_run();
   end
 
@@ -217,8 +221,8 @@ module iecc_tb;
     if (!rst_n || moved || (scheduler_idle() && phy_idle())) stalled_cycles = 0;
     else stalled_cycles++;
     if (stalled_cycles == 3000) begin
-      fail($sformatf("watchdog: no transfer for 3000 cycles with %0d requests, %0d beats and %0d reads outstanding",
-                     pending_requests.size(), pending_beats.size(), expected_reads.size()));
+      fail($sformatf("watchdog: no transfer for 3000 cycles with %0d requests, %0d beats and %0d reads outstanding%s",
+                     pending_requests.size(), pending_beats.size(), expected_reads.size(), case_text()));
       $display("  scheduler: req_valid %b req_ready %b wdata_valid %b wdata_ready %b rdata_valid %b rdata_ready %b",
                sch_req_valid, sch_req_ready, sch_wdata_valid, sch_wdata_ready, sch_rdata_valid, sch_rdata_ready);
       $display("  PHY: cmd_valid %b cmd_ready %b wdata_valid %b wdata_ready %b rdata_valid %b rdata_ready %b",
@@ -255,10 +259,12 @@ module iecc_tb;
     reg_wdata <= value;
     reg_req <= 1'b1;
     if (write && word == REG_CTRL && value[0]) enable_requested = 1;
+    if (write && word == REG_CTRL && value[2]) flush_write_open = 1;
     forever begin
       @(posedge reg_clk);
       if (!reg_rst_n) begin
         reg_req <= 1'b0;
+        flush_write_open = 0;
         return;
       end
       if (reg_ack) break;
@@ -272,6 +278,10 @@ module iecc_tb;
     data = reg_rdata;
     error = reg_error;
     reg_req <= 1'b0;
+    if (flush_write_open) begin
+      flush_write_open = 0;
+      flush_acknowledged = 1;
+    end
     waited = 0;
     forever begin
       @(posedge reg_clk);
@@ -285,16 +295,54 @@ module iecc_tb;
     done = 1;
   endtask
 
+  // the value that a write of the word returns; free bits may take either value
+  function automatic void old_value(logic [7:0] word, output logic [31:0] value, output logic [31:0] free);
+    bit error;
+    model.read_register(word, value, free, error);
+    case (word)
+      REG_LOG_STATUS: if (model.log_uncertain) free = '1;
+      REG_LOG_ADDR, REG_LOG_INFO, REG_LOG_SYNDROME: free = '1;
+      REG_NEXT_SPARE: if (model.queue.size() > 0) free[8:0] = '1;
+      REG_TABLE_DATA: if (placed_by_copy(model.table_index[5:0])) free = '1;
+      default: ;
+    endcase
+  endfunction
+
+  // a copy places its entry in a way of the block's choosing
+  function automatic bit placed_by_copy(logic [5:0] set);
+    for (int way = 0; way < TABLE_WAYS; way++) begin
+      row_t row = {model.table_tag[set][way], set};
+      if (model.table_valid[set][way] && (model.copying(row) || model.retired_original.exists(row))) return 1;
+    end
+    return 0;
+  endfunction
+
+  // one report of a wrong old value for each word
+  bit return_failed [logic [7:0]];
+
   task automatic write_register(logic [7:0] word, logic [31:0] value);
     logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] free;
+    logic [31:0] expected_later;
+    logic [31:0] free_later;
     bit error;
     bit done;
+    old_value(word, expected, free);
     reg_access(1, word, value, data, error, done);
     if (!done) begin
       fail($sformatf("write of word %h did not complete", word));
       return;
     end
     if (error != !is_mapped(word)) fail($sformatf("write of word %h: reg_error %b", word, error));
+    // what the model learned during the access may or may not have been seen by the write
+    old_value(word, expected_later, free_later);
+    free |= free_later | (expected ^ expected_later);
+    if (((data ^ expected) & ~free) != '0 && !return_failed.exists(word)) begin
+      return_failed[word] = 1;
+      fail($sformatf("write of %h to word %h returned %h, expected the old value %h (bits %h free)", value, word, data,
+                     expected, free));
+    end
     model.write_register(word, value);
     if (word == REG_CTRL && !value[0]) enable_requested = 0;
   endtask
@@ -512,8 +560,57 @@ module iecc_tb;
         finish_run();
       end
     end
+    // nothing else runs, so a write-back still offered belongs to the flush
+    if (phy_cmd_valid && phy_cmd_write && in_carve_out(phy_cmd_addr))
+      fail($sformatf("STATUS.FLUSH_BUSY reads 0 while the write-back to %h has not transferred", phy_cmd_addr));
     model.irq_status[IRQ_FLUSH_DONE] = 1;
     wait_quiet();
+  endtask
+
+  function automatic int cycles_since(realtime moment);
+    return $rtoi(($realtime - moment) / period_ns);
+  endfunction
+
+  // FLUSH written in mid-traffic, with a bound in cycles from the write to FLUSH_BUSY reading 0
+  task automatic flush_within(int bound, output bit ended);
+    logic [31:0] status = 32'h2;
+    realtime written_at = $realtime;
+    write_register(REG_CTRL, {29'd0, 1'b1, model.auto_retire, model.enable});
+    while (status[1] && cycles_since(written_at) < bound) read_register(REG_STATUS, status);
+    ended = !status[1];
+    if (ended) model.irq_status[IRQ_FLUSH_DONE] = 1;
+  endtask
+
+  // Accepted work done within a bound. No transfer for 500 cycles with work outstanding is taken as a hang, because
+  // the longest wait of a lone request is a fill round trip of about 40 cycles.
+  task automatic drain_within(int bound, output bit drained);
+    int waited = 0;
+    drained = 0;
+    while (waited < bound && stalled_cycles < 500) begin
+      if (scheduler_idle() && phy_idle() && model.copy_active.size() == 0) begin
+        drained = 1;
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // a hung case fails by name, and a core reset brings the block back for the rest of the run
+  task automatic recover_from_hang(string text);
+    logic [9:0] threshold = model.threshold;
+    logic [6:0] enables = model.irq_enable;
+    bit auto_retire = model.auto_retire;
+    fail($sformatf("case %s: %s", case_name, text));
+    $display("  %0d requests waiting, %0d accepted reads outstanding, %0d commands and %0d read beats owed by the PHY",
+             pending_requests.size(), expected_reads.size(), commands_outstanding, read_beats_owed);
+    $display("  req_valid %b req_ready %b cmd_valid %b cmd_ready %b, %0d cycles since the last transfer", sch_req_valid,
+             sch_req_ready, phy_cmd_valid, phy_cmd_ready, stalled_cycles);
+    phy_cmd_hold = 0;
+    phy_wdata_hold = 0;
+    core_reset(31.0);
+    configure_core(threshold, enables);
+    enable_core(auto_retire);
   endtask
 
   function automatic bit in_carve_out(addr_t address);

@@ -24,6 +24,13 @@ package iecc_tb_pkg;
 
   bit trace = 0;
 
+  // the directed case under way, named by the watchdogs
+  string case_name = "";
+
+  // a FLUSH write from its request to its acknowledge, and an acknowledged one
+  bit flush_write_open = 0;
+  bit flush_acknowledged = 0;
+
   int failures = 0;
   int failure_limit = 20;
   bit finish_requested = 0;

@@ -277,6 +277,14 @@ task automatic test_misses();
   compare_dram();
   check_log(1);
   check_registers();
+
+  // flushes in mid-traffic
+  flush_behind_waiting_miss();
+  flush_behind_late_lookup();
+  flush_with_commands_held();
+  flush_cache();
+  compare_dram();
+  check_registers();
 endtask
 
 // a same-parity stream in its steady state moves two thirds of a beat per cycle each way
@@ -415,6 +423,8 @@ task automatic test_hazards();
     check_same_parity_rate($sformatf("same-parity partial writes read back %0d writes later", behind));
     wait_quiet();
   end
+
+  write_beats_with_commands_held();
 
   flush_cache();
   compare_dram();
@@ -936,6 +946,9 @@ task automatic test_retire();
     check_irq();
   end
 
+  flushes_during_copies();
+  copy_done_with_commands_held();
+
   flush_cache();
   compare_dram();
   check_registers();
@@ -1278,6 +1291,7 @@ task automatic test_reg_port();
     check_register(unmapped[i]);
   end
   check_registers();
+  register_returns();
 
   configure_core(10'd1023, 7'h40);
   write_register(REG_RETIRE_ROW, {9'd0, spare_row(SPARE_BASE_ROW, 8'd3)});
@@ -1498,6 +1512,9 @@ task automatic test_copy_writebacks();
   copy_behind_dirty_sets(23'h00_0B46, 8'h2B, 0, 0, 25, 85, 60);
 
   late_reads_on_own_pin();
+  retired_reads_during_copy();
+  flush_cache();
+  compare_dram();
 
   check_registers();
 endtask
@@ -1854,4 +1871,360 @@ task automatic late_reads_on_own_pin();
   check_log(1);
   check_irq();
   clear_irq(7'h7F);
+endtask
+
+// FLUSH written while the third of three misses to one set waits at its lookup behind the pending fills of the other
+// two. The lines are 32 apart, so they share a set at 32 and at 64 lines. The fills run one after another at about 30
+// cycles each and no line is dirty, so reads and flush are done in about 120 cycles; the bound is 1000.
+task automatic flush_behind_waiting_miss();
+  addr_t reads [3] = '{28'h070_0080, 28'h070_0180, 28'h070_0280};
+  bit ended;
+  bit drained;
+
+  case_name = "FLUSH behind a miss waiting for its way";
+  phy_latency = 20;
+  foreach (reads[i]) begin
+    preload_burst(reads[i], random_burst());
+    read_burst(reads[i]);
+  end
+  flush_within(1000, ended);
+  drain_within(1000, drained);
+  if (!ended || !drained) recover_from_hang($sformatf("FLUSH_BUSY %s and %0d of 3 reads returned 1000 cycles after the FLUSH write",
+                                                      ended ? "clear" : "still set", 3 - expected_reads.size()));
+  case_name = "";
+endtask
+
+// FLUSH written while a read of a retired row waits with its late lookup of the spare's line, behind four misses
+// and phy_cmd_ready low. Six fills in series take about 200 cycles after the release; the bound is 1500.
+task automatic flush_behind_late_lookup();
+  row_t retired = 23'h01_2345;
+  logic [7:0] index = 8'h21;
+  addr_t reads [5] = '{28'h071_0000, 28'h071_0008, 28'h071_0010, 28'h071_0018, 28'h246_8A9};
+  bit ended;
+  bit drained;
+  int waited = 0;
+
+  case_name = "FLUSH behind the late lookup of a retired row";
+  phy_latency = 20;
+  for (int i = 0; i < 4; i++) preload_burst(reads[i], random_burst());
+  preload_burst(row_address(spare_row(SPARE_BASE_ROW, index), 5'd9), random_burst());
+  write_register(REG_TABLE_INDEX, {24'd0, 2'd0, set_of_row(retired)});
+  write_register(REG_TABLE_DATA, {4'd0, 1'b1, tag_of_row(retired), index, STATE_RETIRED});
+
+  phy_cmd_hold = 1;
+  foreach (reads[i]) read_burst(reads[i]);
+  repeat (30) @(posedge clk);
+  fork
+    flush_within(1500, ended);
+    begin
+      while (!reg_ack && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (20) @(posedge clk);
+      phy_cmd_hold = 0;
+    end
+  join
+  drain_within(1500, drained);
+  if (!ended || !drained) recover_from_hang($sformatf("FLUSH_BUSY %s and %0d of 5 reads returned 1500 cycles after the FLUSH write",
+                                                      ended ? "clear" : "still set", 5 - expected_reads.size()));
+  case_name = "";
+endtask
+
+// A dirty line's write-back is held on phy_cmd through a flush: FLUSH_BUSY, FLUSH_DONE and a request made after the
+// FLUSH write must all wait for its transfer.
+task automatic flush_with_commands_held();
+  addr_t written = 28'h079_0000;
+  addr_t line = check_address(CHECK_BASE_VALUE, 25'h0F_2000);
+  request reader;
+  logic [31:0] status;
+  logic [31:0] interrupts;
+  bit ended;
+  bit drained;
+  int waited = 0;
+
+  case_name = "FLUSH_DONE against the write-back transfer";
+  phy_latency = 20;
+  write_burst(written, random_burst());
+  wait_quiet();
+  clear_irq(7'h40);
+  keep_history = 1;
+  command_history.delete();
+
+  phy_cmd_hold = 1;
+  write_register(REG_CTRL, {29'd0, 1'b1, model.auto_retire, model.enable});
+  reader = make_request(0, written, '0, '0, 0);
+  queue_request(reader);
+  while (!(phy_cmd_valid && phy_cmd_write && phy_cmd_addr == line) && waited < 200) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (waited == 200) fail($sformatf("case %s: no write-back of %h offered 200 cycles after the FLUSH write", case_name,
+                                    line));
+  read_register(REG_STATUS, status);
+  read_register(REG_IRQ_STATUS, interrupts);
+  if (count_commands(1, line) == 0 && (!status[1] || interrupts[IRQ_FLUSH_DONE] || reader.accepted))
+    fail($sformatf("case %s: FLUSH_BUSY %b, FLUSH_DONE %b and the request after the flush %s while the write-back to %h waits on phy_cmd",
+                   case_name, status[1], interrupts[IRQ_FLUSH_DONE], reader.accepted ? "accepted" : "waiting", line));
+  phy_cmd_hold = 0;
+
+  // the release ends the flush at once
+  waited = 0;
+  status = 32'h2;
+  while (status[1] && waited < 20) begin
+    read_register(REG_STATUS, status);
+    waited++;
+  end
+  drain_within(500, drained);
+  if (status[1] || !drained) recover_from_hang("the flush or the request behind it did not end once phy_cmd was released");
+  model.irq_status[IRQ_FLUSH_DONE] = 1;
+  if (count_commands(1, line) != 1) fail($sformatf("case %s: check line %h written back %0d times", case_name, line,
+                                                   count_commands(1, line)));
+  keep_history = 0;
+  check_irq();
+  case_name = "";
+endtask
+
+// Scheduler beats sent ahead of their requests while phy_cmd_ready is low: none may reach phy_wdata before its command
+// transfers, and the block takes at most 8 of them.
+task automatic write_beats_with_commands_held();
+  addr_t base = 28'h010_0000;
+  request first;
+  int beats_before;
+  int waited = 0;
+  bit drained;
+
+  case_name = "write beats against the command transfer";
+  phy_latency = 20;
+  for (int k = 0; k < 8; k++) preload_burst(base + addr_t'(k), random_burst());
+  for (int k = 0; k < 8; k++) read_burst(base + addr_t'(k));
+  wait_quiet();
+
+  phy_cmd_hold = 1;
+  beats_before = write_beats_sent;
+  first = make_request(1, base + 28'd1, random_burst(), 8'hFF, -1);
+  first.hold_cycles = 8;
+  queue_request(first);
+  for (int k = 2; k < 6; k++) write_burst(base + addr_t'(k), random_burst(), (k % 2 == 0) ? 8'hFF : 8'h3C);
+  while (!first.accepted && waited < 200) begin
+    @(posedge clk);
+    waited++;
+  end
+  repeat (40) @(posedge clk);
+  if (write_beats_sent - beats_before > 8)
+    fail($sformatf("case %s: %0d beats taken with no write command transferred", case_name,
+                   write_beats_sent - beats_before));
+  phy_cmd_hold = 0;
+
+  for (int k = 1; k < 6; k++) read_burst(base + addr_t'(k));
+  drain_within(1000, drained);
+  if (!drained) recover_from_hang("writes and reads did not complete after phy_cmd was released");
+  case_name = "";
+endtask
+
+// FLUSH written at each offset from 0 to 23 cycles after a copy write, each flush waited for before the next. A flush
+// waits for the copy burst in flight (a read at latency 10 and its write) and at most two write-backs, about 60
+// cycles; the bound is 600.
+task automatic flushes_during_copies();
+  row_t rows [5] = '{23'h03_0019, 23'h03_005A, 23'h03_009B, 23'h03_00DC, 23'h03_011D};
+  int flushes = 0;
+  int written;
+  int waited;
+  bit ended;
+  bit drained;
+
+  case_name = "FLUSH during a row copy";
+  phy_latency = 10;
+  keep_history = 1;
+  write_register(REG_NEXT_SPARE, 32'h50);
+  foreach (rows[r]) begin
+    row_t spare;
+    for (int k = 0; k < 32; k++) preload_burst(row_address(rows[r], 5'(k)), random_burst());
+    command_history.delete();
+    write_register(REG_RETIRE_ROW, {9'd0, rows[r]});
+    if (!model.active_spare(spare)) begin
+      fail($sformatf("case %s: model started no copy of row %h", case_name, rows[r]));
+      break;
+    end
+    while (flushes < 48) begin
+      written = spare_writes(spare);
+      waited = 0;
+      while (spare_writes(spare) == written && model.copy_active.size() != 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (model.copy_active.size() == 0) break;
+      repeat (flushes % 24) @(posedge clk);
+      flush_within(600, ended);
+      flushes++;
+      if (!ended) begin
+        recover_from_hang($sformatf("FLUSH_BUSY still set 600 cycles after flush %0d, written %0d cycles after a copy write, with %0d bursts of row %h read and %0d written",
+                                    flushes, (flushes - 1) % 24, commands_to_row(rows[r]), rows[r], spare_writes(spare)));
+        keep_history = 0;
+        case_name = "";
+        return;
+      end
+    end
+    drain_within(4000, drained);
+    if (!drained) begin
+      recover_from_hang($sformatf("copy of row %h not done after %0d flushes", rows[r], flushes));
+      break;
+    end
+    if (flushes >= 48) break;
+  end
+  keep_history = 0;
+  $display("%0t %0d flushes during copies", $time, flushes);
+
+  foreach (rows[r])
+    for (int k = 0; k < 32; k += 3) read_burst(row_address(rows[r], 5'(k)));
+  drain_within(2000, drained);
+  if (!drained) recover_from_hang("reads of the copied rows did not complete");
+  case_name = "";
+endtask
+
+// The last copy write held on phy_cmd: COPY_DONE must stay clear until it transfers. The hold starts at the last copy
+// read's command and lasts through its data and one IRQ_STATUS read, about 110 cycles.
+task automatic copy_done_with_commands_held();
+  row_t row = 23'h03_1234;
+  row_t spare;
+  addr_t last_write;
+  logic [31:0] interrupts;
+  int waited = 0;
+  bit drained;
+
+  case_name = "COPY_DONE against the last copy write";
+  phy_latency = 20;
+  write_register(REG_IRQ_ENABLE, 32'd0);
+  clear_irq(7'h7F);
+  for (int k = 0; k < 32; k++) preload_burst(row_address(row, 5'(k)), random_burst());
+  keep_history = 1;
+  command_history.delete();
+  write_register(REG_RETIRE_ROW, {9'd0, row});
+  if (!model.active_spare(spare)) begin
+    fail($sformatf("case %s: model started no copy of row %h", case_name, row));
+    return;
+  end
+  last_write = row_address(spare, 5'd31);
+
+  while (count_commands(0, row_address(row, 5'd31)) == 0 && waited < 6000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (waited == 6000) fail($sformatf("case %s: no copy read of burst 31 of row %h within 6000 cycles", case_name, row));
+  phy_cmd_hold = 1;
+  repeat (phy_latency + 40) @(posedge clk);
+  read_register(REG_IRQ_STATUS, interrupts);
+  if (interrupts[IRQ_COPY_DONE] && count_commands(1, last_write) == 0)
+    fail($sformatf("case %s: IRQ_STATUS.COPY_DONE reads 1 while the last copy write to %h has not transferred", case_name,
+                   last_write));
+  phy_cmd_hold = 0;
+
+  drain_within(1000, drained);
+  if (!drained) recover_from_hang($sformatf("copy of row %h did not end once phy_cmd was released", row));
+  keep_history = 0;
+  wait_quiet();
+  check_irq();
+  check_table_set(set_of_row(row));
+  clear_irq(7'h7F);
+  write_register(REG_IRQ_ENABLE, 32'h7F);
+  case_name = "";
+endtask
+
+// Reads of a retired row stream during another row's copy, and the retired row's spare lines share their sets with
+// both lines of each copy burst. Every read or copy burst needs at most a fill and a write-back of about 60 cycles at
+// latency 26, so a stretch of 500 cycles without a transfer is a hang. The copy takes about 3,000 cycles under this
+// traffic; the bound is 30,000.
+task automatic retired_reads_during_copy();
+  row_t loaded = 23'h01_2828;
+  row_t copied = 23'h02_A802;
+  logic [7:0] index = 8'h42;
+  int way = -1;
+  int scanned = 0;
+  int copy_reads = 0;
+  int waited = 0;
+  bit drained;
+
+  case_name = "reads of a retired row in a copy's sets";
+  for (int k = 0; k < 32; k++) begin
+    preload_burst(row_address(spare_row(SPARE_BASE_ROW, index), 5'(k)), random_burst());
+    preload_burst(row_address(copied, 5'(k)), random_burst());
+  end
+  for (int w = TABLE_WAYS - 1; w >= 0; w--) if (!model.table_valid[set_of_row(loaded)][w]) way = w;
+  write_register(REG_TABLE_INDEX, {24'd0, 2'(way), set_of_row(loaded)});
+  write_register(REG_TABLE_DATA, {4'd0, 1'b1, tag_of_row(loaded), index, STATE_RETIRED});
+  write_register(REG_NEXT_SPARE, 32'd2);
+  phy_latency = 26;
+  keep_history = 1;
+  command_history.delete();
+
+  // the reads follow the copy's group of bursts, so that they meet it in the set that both use
+  write_register(REG_RETIRE_ROW, {9'd0, copied});
+  while (model.copy_active.size() != 0 && stalled_cycles < 500 && waited < 30000) begin
+    while (scanned < command_history.size()) begin
+      if (!command_history[scanned].write && row_of(command_history[scanned].address) == copied) copy_reads++;
+      scanned++;
+    end
+    if (pending_requests.size() < 2)
+      read_burst(row_address(loaded, 5'(8 * ((copy_reads > 31 ? 31 : copy_reads) / 8) + random_below(8))));
+    @(posedge clk);
+    waited++;
+  end
+  drain_within(30000, drained);
+  if (!drained) recover_from_hang($sformatf("copy of row %h with %0d reads of row %h outstanding", copied,
+                                            expected_reads.size() + pending_requests.size(), loaded));
+  keep_history = 0;
+  phy_latency = 6;
+  for (int k = 0; k < 32; k += 3) read_burst(row_address(copied, 5'(k)));
+  drain_within(2000, drained);
+  if (!drained) recover_from_hang("reads of the copied row did not complete");
+  check_table_set(set_of_row(copied));
+  case_name = "";
+endtask
+
+// register writes return the old word; reg_rdata holds through a register-port reset with no access open
+task automatic register_returns();
+  logic [31:0] answer;
+  bit changed = 0;
+
+  case_name = "old values returned by register writes";
+  write_register(REG_NEXT_SPARE, 32'h100);
+  write_register(REG_RETIRE_ROW, 32'h01_2345);
+  write_register(REG_RETIRE_ROW, 32'h05_4321);
+  repeat (40) @(posedge clk);
+  write_register(REG_TABLE_INDEX, 32'h11);
+  write_register(REG_TABLE_DATA, 32'h012_3456);
+  write_register(REG_TABLE_INDEX, 32'h22);
+  write_register(REG_TABLE_DATA, 32'h065_4321);
+  write_register(REG_TABLE_INDEX, 32'h11);
+  write_register(REG_TABLE_DATA, 32'h011_1111);
+  write_register(REG_TABLE_INDEX, 32'h22);
+  write_register(REG_TABLE_DATA, 32'h0);
+  write_register(REG_TABLE_INDEX, 32'h11);
+  write_register(REG_TABLE_DATA, 32'h0);
+  write_register(REG_NEXT_SPARE, 32'h0);
+  check_registers();
+  clear_irq(7'h7F);
+
+  case_name = "reg_rdata through a register-port reset";
+  write_register(REG_THRESHOLD, 32'h121);
+  write_register(REG_THRESHOLD, 32'h142);
+  answer = reg_rdata;
+  repeat (4) @(posedge reg_clk);
+  #(1.1);
+  reg_rst_n = 1'b0;
+  for (int edge_count = 1; edge_count <= 10; edge_count++) begin
+    @(posedge reg_clk);
+    if (edge_count == 4) begin
+      #(1.3);
+      reg_rst_n = 1'b1;
+    end
+    #(0.5);
+    if (reg_rdata !== answer && !changed) begin
+      fail($sformatf("case %s: reg_rdata reads %h with reg_ack low, %0d reg_clk edges after the reset began; the last acknowledge gave %h",
+                     case_name, reg_rdata, edge_count, answer));
+      changed = 1;
+    end
+  end
+  check_register(REG_THRESHOLD);
+  case_name = "";
 endtask
