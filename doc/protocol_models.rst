@@ -221,7 +221,11 @@ update queue as deep as the design's eight entries. It orders the copy entry
 with its copy read, which the RTL takes in the next request slot, so that at
 most the request already in cycle 1 passes between them (C9, covered by the
 bench). With three entries, the copy entry and two held writes fill the
-update queue, so variant 6 lets only a read pass the bubble.
+update queue, so variant 6 lets only a read pass the bubble. The model does
+not have the two holds of design review finding P3 (no copy read passes
+cycle 1 while a request is at cycle 2, and no copy entry is looked up while
+a remapped request is queued). The bench run ``copy_writebacks`` covers the
+hang that they cure.
 
 Running
 -------

@@ -14,13 +14,21 @@ in the SoC.
 
 Release 1.0 is the design at commit e939a70, built by run route-12: one
 `make signoff` from a fresh clone with an empty build folder, run to its end
-without a stop or a change by hand (`runs/route-12/record.rst`). Commits
-3f20110 and 48cd595 after it change the timing ECO (no pin swaps in its
-setup repair, wires kept on threshold-voltage swaps, the latest port
-registers moved first), and the later commits change only the README,
-`doc/`, `runs/` and `signoff/pending`. Run route-13, the `make signoff` of
-that ECO, was stopped in the ECO's routing before any sign-off
-(`runs/route-13/record.rst`), so the figures below are still route-12's.
+without a stop or a change by hand (`runs/route-12/record.rst`). Since then
+the RTL has been mended at the ports (design review rows P1 to P6): two hangs
+around `CTRL.FLUSH`, a hang of a retired row's read in a running copy's
+check-cache set, write beats, `FLUSH_DONE` and `COPY_DONE` ahead of the
+command's transfer on `phy_cmd`, the value returned by writes of
+`RETIRE_ROW` and `TABLE_DATA`, and `reg_rdata` under a register-port reset
+(commits 6cc063b and c5077a2, with the bench cases of commit 80ffae5). The
+shift constraints now time every scan chain (P7, commit 34b026f), and
+commits 3f20110 and 48cd595 changed the timing ECO. No layout of the current
+design has been through sign-off yet, so the routed design, the hand-off
+views and the figures below are still route-12's, of the RTL and
+constraints from before these changes. Run route-13, the `make signoff` of
+the changed ECO on the old RTL, was stopped in the ECO's routing
+(`runs/route-13/record.rst`), and run route-14, the `make signoff` of commit
+80ffae5, had not finished at the last commit.
 
 The block is **not signed off**. Both sign-offs of run route-12 gave SIGNOFF
 FAIL with two checks failed, each by a few picoseconds: slack (setup at
@@ -51,7 +59,8 @@ best figure and cause.
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
-its commit message names it.
+its commit message names it. Commits 6cc063b and c5077a2 are such changes,
+for the failing bench cases of design review rows P1 to P6.
 
 What is closed in run route-12: hold at every corner and clock slew (the
 ECO now moves port registers onto leaf nets only, design review C13), the
