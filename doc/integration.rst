@@ -381,8 +381,12 @@ scheduler and the PHY-side port with it, so that no beat is owed across the
 reset in either direction. A core reset clears every control flop of the
 core, dirty check lines included, so software flushes the check-byte cache
 before it asserts ``rst_n``. It sets ``CTRL.FLUSH`` and waits for
-``IRQ_STATUS.FLUSH_DONE``. Retired rows and the next spare row are kept by software across
-the reset and loaded again afterwards.
+``IRQ_STATUS.FLUSH_DONE``. The flag follows the transfer of the last
+write-back command on ``phy_cmd``, and that command's two beats leave on
+``phy_wdata`` at most four edges later while ``phy_wdata_ready`` is high, so
+the PHY must have taken them before ``rst_n`` is asserted. The block itself
+does not wait for them. Retired rows and the next spare row are kept by
+software across the reset and loaded again afterwards.
 
 .. list-table::
    :header-rows: 1
