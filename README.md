@@ -123,9 +123,10 @@ The test command, which CI runs at every landing:
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow
 through global placement, `signoff run --early` on the placed database, and
 the floorplan check with its fault copies. The function checks and the flow
-run side by side. `.ci/run` on a fresh clone of commit d669091, with an
-empty HOME and `CI=true`, passed in 10.1 minutes (mutants 486 s on six
-jobs), with only two short single-thread jobs beside it.
+run side by side. `.ci/run` on a fresh clone of commit f848db0, with an
+empty HOME and `CI=true`, passed in 19.3 minutes (mutants 1,000 s on six
+jobs) on 15 cores at 2.0 GHz, beside the placement and clock tree of a
+`make signoff` on eight threads.
 
 The whole sign-off, outside CI:
 
