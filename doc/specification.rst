@@ -198,9 +198,10 @@ without scan.
 
 .. include:: size_table.rst
 
-The block has 253 clock gates and 56,909 logic cells besides its flops and
-macros. With the flops at the size of their scan twins (``SDFHx1``, 0.3645 um2
-against 0.2916 um2 for ``DFFHQNx1``) the standard cells take 13,356 um2. The
+In the synthesis of run route-14 (commit 80ffae5) the block has 251 clock
+gates and 57,285 logic cells besides its flops and macros. With the flops at
+the size of their scan twins (``SDFHx1``, 0.3645 um2 against 0.2916 um2 for
+``DFFHQNx1``) the standard cells take 13,377 um2. The
 macros' Liberty areas are smaller than their outlines, which take 5,043 um2
 (section Floorplan).
 
@@ -232,11 +233,11 @@ table sets the plan's storage beside the built flops of each unit.
      - tags and line state of 32 lines, update queue of four entries,
        write-back buffer
      - 1,628
-     - 3,541
+     - 3,534
    * - write data buffer
      - 8 beats, copy burst buffer
      - 2,848
-     - 3,480
+     - 3,484
    * - lane datapaths and read hold buffer
      - lane registers
      - 1,864
@@ -248,18 +249,20 @@ table sets the plan's storage beside the built flops of each unit.
    * - register bank and bridge, clock and reset
      - fields, handshake and synchronizers
      - 220
-     - 294
+     - 292
    * - request pipeline, indirection table, command arbiter, copy engine,
        error counter cache
      - allowance for control
      - 500
-     - 1,168
+     - 1,161
    * - **total**
      -
      - **12,796**
-     - **21,682**
+     - **21,670**
 
-The read tracker has the largest gap. Each of its 64 slots keeps the burst
+The breakdowns below were read from the synthesis of run route-12, before
+the mends of design review rows P1 to P6, which changed no unit's flops by
+more than eight. The read tracker has the largest gap. Each of its 64 slots keeps the burst
 address and two flags of its read besides the captured check word (1,920
 flops), because the error log and the error counter cache are fed from them.
 Behind the ``sch_rdata`` output register an 8-beat FIFO (2,080 flops) takes
