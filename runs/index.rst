@@ -256,3 +256,12 @@ corners and the flow's constraints, as their records say.
      - 1 (ECO's router, first attempt; 3 in the flow's routing)
      - not read
      - `route-13 <route-13/record.rst>`__
+   * - route-14
+     - make signoff of the mended RTL (commit 80ffae5) from an empty build folder, stopped at hand-in in the flow's final report; no sign-off
+     - -1.17 (flow, global route)
+     - -0.002 (global route)
+     - +10.0 (global route)
+     - 0
+     - 1 (router)
+     - 16,659 (synthesis)
+     - `route-14 <route-14/record.rst>`__
