@@ -257,10 +257,10 @@ corners and the flow's constraints, as their records say.
      - not read
      - `route-13 <route-13/record.rst>`__
    * - route-14
-     - make signoff of the mended RTL (commit 80ffae5) from an empty build folder, stopped at hand-in in the flow's final report; no sign-off
-     - -1.17 (flow, global route)
-     - -0.002 (global route)
-     - +10.0 (global route)
+     - make signoff of the mended RTL (commit 80ffae5) from an empty build folder, stopped at hand-in after the flow's final report; no sign-off
+     - -14.78 (flow's final report, before the ECO)
+     - -0.08 (flow's final report)
+     - +0.83 (flow's final report, FF)
      - 0
      - 1 (router)
      - 16,659 (synthesis)

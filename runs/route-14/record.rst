@@ -4,11 +4,12 @@ route-14: make signoff of the RTL mended at the ports
 Run route-14 is ``make signoff`` on a fresh clone of commit 80ffae5 with no
 build folder, started at 03:52 on a machine of 15 cores at 2.0 GHz. It is
 the first layout of the RTL with the mends of design review rows P1 to P6
-and of the shift constraints of row P7. The flow's scripts, its constraints
+and of the shift constraints of row P7. The flow's settings, its constraints
 for the functional mode and the timing ECO are those of run route-13.
 The flow reached the end of detailed routing at 06:42 with one routing
-violation left, and the run was stopped at hand-in during the flow's final
-report. The timing ECO, the hand-off views, both sign-offs and the own
+violation left and finished its final report at about 06:58, and the run
+was stopped at hand-in in the flow's clock report that follows. The timing
+ECO, the hand-off views, both sign-offs and the own
 checks did not run, so no sign-off figure of the mended design exists yet.
 
 Stages
@@ -39,6 +40,14 @@ Stages
      - 1 h 35 min, 18.6 GB, 14 threads
      - 1 violation left after 30 iterations (route-12 and route-13: 3),
        798 mm of wire
+   * - final report, extracted
+     - 14 min
+     - setup -14.78 ps at SS (TNS -0.08 ns), hold +13.44 ps at SS and
+       +0.83 ps at FF (route-13: -19.75 ps, hold -4.40 ps at FF)
+
+The worst setup path of the final report (``6_timing.rpt``, slow corner)::
+
+  request_pipeline.cache_lookup_write$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1187.53 1202.31  -14.78 (VIOLATED)
 
 The repair after global routing, from the flow's log::
 
@@ -80,10 +89,10 @@ in 19.3 minutes beside this run's placement and clock tree.
 Not run
 -------
 
-The flow's final report, the timing ECO and its routing, the hand-off views,
+The flow's clock report, the timing ECO and its routing, the hand-off views,
 ``signoff run`` of both configurations, the gate-level bench, the
 four-state check on the routed netlist, the scan shift simulation, the layer
-check, the Vt mix and the port register check. There is no layout picture,
-since the flow draws it in its final report. ``make signoff`` in the same
+check, the Vt mix and the port register check. ``layout.png`` is the flow's
+picture of the routed database before the ECO. ``make signoff`` in the same
 build folder continues from the routed database, because the flow's stages
 are rebuilt only when their inputs change.

@@ -28,8 +28,8 @@ views and the figures below are still route-12's, of the RTL and
 constraints from before these changes. Run route-13, the `make signoff` of
 the changed ECO on the old RTL, was stopped in the ECO's routing
 (`runs/route-13/record.rst`), and run route-14, the `make signoff` of commit
-80ffae5, was stopped in the flow's final report after detailed routing
-(`runs/route-14/record.rst`).
+80ffae5, was stopped after the flow's final report (setup -14.78 ps at SS
+before the ECO, `runs/route-14/record.rst`).
 
 The block is **not signed off**. Both sign-offs of run route-12 gave SIGNOFF
 FAIL with two checks failed, each by a few picoseconds: slack (setup at
