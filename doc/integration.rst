@@ -8,14 +8,16 @@ scan enter at the middle of the east edge. The SoC must provide both clocks,
 a core reset that also resets the scheduler and the PHY-side port, and both
 supply rails at the contacts listed below.
 
-Where no other run is named, the figures in these notes come from run
-route-12, the release run of 1.0, one ``make signoff`` from an empty build
-folder. Its sign-off passed every check but two, each missed by a few
-picoseconds: setup at -4.89 ps at SS on five clock-gate enables inside the
-read tracker, and two of the 1,225 west edge port registers 46.0 ps from
-their mean clock arrival at SS, against sign-off's bar of 45.45 ps. The
-block is therefore not signed off, and its record in ``runs/`` gives both
-misses.
+The hand-off views and reports of the current design come from run
+route-14, one ``make signoff`` of the RTL with the mends of design review
+rows P1 to P7, continued once in its own build folder after a stop, and
+``make handoff-reports HANDOFF_RUN=route-14`` after it. Its sign-off passed
+every check but two: setup at -20.23 ps at SS on 34 clock-gate enables
+inside the read tracker, and clock slew at TT at 61.12 ps on one clock pin,
+against 60 ps. The block is therefore not signed off, and its record in
+``runs/`` gives both misses. Where these notes name run route-12, the
+release run of 1.0, the figure is of the RTL before those mends and has not
+yet been taken again from run route-14.
 
 Outline and orientation
 -----------------------
@@ -510,18 +512,14 @@ gate at the 10 ns shift period against ``clk``. This includes the two gates
 of ``reg_clk``, whose check therefore assumes that both clocks are in phase
 during shift.
 
-In run route-12 sign-off met hold at every corner in both modes, the paths
+In run route-14 sign-off met hold at every corner in both modes, the paths
 from the scan inputs included. The worst, into the scan input of
-``command_arbiter.phy_cmd_addr[8]``, met it at FF by 8.2 ps in both modes.
-Sign-off times the flops behind the clock gates with its own copy of the
-kit's sequential cells. The shift view ``iecc_shift.sdc`` and the
-``shift`` port reports of run route-12 were still made from constraints
-that held ``scan_en`` at 1, so OpenSTA leaves the flops behind every clock
-gate untimed in them. Neither times every chain, so the SoC must not rely
-on them for shift timing. The paths from ``scan_en`` to the test enables of
-the clock gates have not yet been timed on a routed layout. Both limits
-remain until ``make signoff`` and ``make handoff-reports`` run again on the
-current constraints and rebuild the view and the reports.
+``command_arbiter.skid_addr[25]``, met it at FF by 5.4 ps in both modes, and
+the worst from ``scan_in[0]`` met it at SS by 10.8 ps. The shift view
+``iecc_shift.sdc`` and the ``shift`` port reports of that run were made from
+these constraints, so they time every chain. No path in them is violated at
+SS, TT or FF, and the path from ``scan_en`` to the test enables of the clock
+gates met setup at SS with 3.50 ns of slack.
 
 Supply
 ------
@@ -689,9 +687,9 @@ when a report cannot be made: an input is missing, the routed database,
 GDS or the constraints of a mode differ from the files whose digests
 sign-off recorded, the view of a mode is older than its constraints, or the
 layer check is older than the GDS or did not pass. Every file below comes
-from the ECO's result of run route-12, whose ``make signoff`` wrote the views
+from the ECO's result of run route-14, whose ``make signoff`` wrote the views
 and sign-off's files, and the reports were made on its build folder
-afterwards (``make handoff-reports HANDOFF_RUN=route-12``).
+afterwards (``make handoff-reports HANDOFF_RUN=route-14``).
 
 .. list-table::
    :header-rows: 1
@@ -704,58 +702,58 @@ afterwards (``make handoff-reports HANDOFF_RUN=route-12``).
    * - ``iecc.gds``
      - routed layout on M1 to M7; the three SRAM masters are empty cells
      - all
-     - ``make handoff``, run route-12
+     - ``make handoff``, run route-14
    * - ``check_gds_layers.log``
      - the layer check of that GDS, with zero shapes on M8, M9, V7 and V8
      - all
-     - ``make check-gds-layers``, run route-12
+     - ``make check-gds-layers``, run route-14
    * - ``iecc.lef``
      - abstract with the signal pins in the pin order, ``VDD`` and ``VSS``
        at every strap end listed under Supply, and an obstruction over the
        whole die on M1 to M7
      - all
-     - ``make handoff``, run route-12
+     - ``make handoff``, run route-14
    * - ``iecc_slow.lib``, ``iecc_fast.lib``
      - timing model of the block, each written in a session of its own
      - ``func``, SS and FF
-     - ``make handoff``, run route-12
+     - ``make handoff``, run route-14
    * - ``iecc.v``
      - netlist of the routed database, without fill and tap cells
      - all
-     - ``make handoff``, run route-12
+     - ``make handoff``, run route-14
    * - ``iecc.spef``
      - parasitics extracted by the flow, with which the Liberty views were
        written
      - all
-     - ``make handoff``, run route-12
+     - ``make handoff``, run route-14
    * - ``iecc_SS.spef``, ``iecc_TT.spef``, ``iecc_FF.spef``
      - parasitics extracted by sign-off for the corner
      - SS, TT, FF
-     - ``make signoff``, run route-12
+     - ``make signoff``, run route-14
    * - ``iecc_func.sdc``, ``iecc_shift.sdc``
      - constraints of the mode as the timer holds them after the clock tree,
        with the port delays counted from the mean clock arrival
      - ``func``, ``shift``
-     - ``make handoff``, run route-12
+     - ``make handoff``, run route-14
    * - ``timing/MODE_CORNER_setup.rpt``, ``timing/MODE_CORNER_hold.rpt``
      - sign-off's worst setup and hold paths
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make signoff``, run route-12
+     - ``make signoff``, run route-14
    * - ``timing/ports_MODE_CORNER.rpt``
      - worst setup and hold path into and out of each port group
        (scheduler, PHY-side port, register port, scan)
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make handoff-reports``, run route-12
+     - ``make handoff-reports``, run route-14
    * - ``ir/ir_drop.rpt``
      - worst static drop of each rail and the instances with the largest
        drop, in mV and in percent of 0.7 V
      - TT
-     - ``make handoff-reports``, run route-12
+     - ``make handoff-reports``, run route-14
    * - ``ir/ir_drop.png``
      - worst drop of each rail in 2 um bins over the die, with a colour
        scale in mV
      - TT
-     - ``make handoff-reports``, run route-12
+     - ``make handoff-reports``, run route-14
 
 The kit has one set of extraction rules, so the three sign-off SPEF files
 hold the same parasitics. The port reports are made in OpenROAD from the

@@ -257,11 +257,11 @@ corners and the flow's constraints, as their records say.
      - not read
      - `route-13 <route-13/record.rst>`__
    * - route-14
-     - make signoff of the mended RTL (commit 80ffae5) from an empty build folder, stopped at hand-in after the flow's final report; no sign-off
-     - -14.78 (flow's final report, before the ECO)
-     - -0.08 (flow's final report)
-     - +0.83 (flow's final report, FF)
+     - make signoff of the mended RTL (commit 80ffae5) from an empty build folder, stopped at hand-in after the flow's final report and continued in the same build folder to its end; SIGNOFF FAIL on slack and clocks
+     - -20.23 (sign-off, ECO's result)
+     - -0.30 (sign-off)
+     - +5.4 (sign-off, FF)
      - 0
-     - 1 (router)
-     - 16,659 (synthesis)
+     - 0 (ECO's router, second attempt; 1 in the flow's routing)
+     - 15,263 (routed)
      - `route-14 <route-14/record.rst>`__

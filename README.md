@@ -10,88 +10,84 @@ through an indirection table. The block is implemented flat on ASAP7 with the
 metal stack cut to M1 to M7, with ten SRAM macros, and is placed four times
 in the SoC.
 
-<img src="runs/route-12/layout.png" width="175" alt="routed layout of run route-12">
+<img src="runs/route-14/layout.png" width="175" alt="routed layout of run route-14">
 
-Release 1.0 is the design at commit e939a70, built by run route-12: one
-`make signoff` from a fresh clone with an empty build folder, run to its end
-without a stop or a change by hand (`runs/route-12/record.rst`). Since then
-the RTL has been mended at the ports (design review rows P1 to P6): two hangs
-around `CTRL.FLUSH`, a hang of a retired row's read in a running copy's
-check-cache set, write beats, `FLUSH_DONE` and `COPY_DONE` ahead of the
-command's transfer on `phy_cmd`, the value returned by writes of
+Release 1.0 is the design at commit e939a70, built by run route-12. Since
+then the RTL has been mended at the ports (design review rows P1 to P6):
+two hangs around `CTRL.FLUSH`, a hang of a retired row's read in a running
+copy's check-cache set, write beats, `FLUSH_DONE` and `COPY_DONE` ahead of
+the command's transfer on `phy_cmd`, the value returned by writes of
 `RETIRE_ROW` and `TABLE_DATA`, and `reg_rdata` under a register-port reset
 (commits 6cc063b and c5077a2, with the bench cases of commit 80ffae5). The
-shift constraints now time every scan chain (P7, commit 34b026f), and
-commits 3f20110 and 48cd595 changed the timing ECO. No layout of the current
-design has been through sign-off yet, so the routed design, the hand-off
-views and the figures below are still route-12's, of the RTL and
-constraints from before these changes. Run route-13, the `make signoff` of
-the changed ECO on the old RTL, was stopped in the ECO's routing
-(`runs/route-13/record.rst`), and run route-14, the `make signoff` of commit
-80ffae5, was stopped after the flow's final report (setup -14.78 ps at SS
-before the ECO, `runs/route-14/record.rst`).
+shift constraints now time every scan chain (P7, commit 34b026f). The
+current design was laid out and signed off in run route-14, the
+`make signoff` of commit 80ffae5, which was stopped once after the flow's
+detailed routing and continued in the same build folder to its end
+(`runs/route-14/record.rst`). The hand-off views and reports and the
+figures below are route-14's. The timing ECO of the flow's routed database,
+`flow/eco.tcl` and `flow/eco_route.tcl`, is still in use and runs in every
+`make signoff`.
 
-The block is **not signed off**. Both sign-offs of run route-12 gave SIGNOFF
-FAIL with two checks failed, each by a few picoseconds: slack (setup at
--4.89 ps at SS on five clock-gate enables) and clocks (two of 1,225 port
-registers 46.0 ps from their mean at SS, against sign-off's bar of 45.45
-ps). Every other check of sign-off passed (26 in the design's sign-off, 27
-in the ECO's). The own checks passed except the port registers against the
-specification's 30 ps. `signoff/pending` lists every open item with its
-best figure and cause.
+The block is **not signed off**. Both sign-offs of run route-14 gave
+SIGNOFF FAIL with two checks failed: slack (setup at -20.23 ps at SS on 34
+clock-gate enables of the read tracker) and clocks (clock slew at TT 61.12
+ps on one clock pin, against 60 ps). Every other check of sign-off passed
+(26 in the design's sign-off, 27 in the ECO's). The own checks passed
+except the port registers against the specification's 30 ps.
+`signoff/pending` lists every open item with its best figure and cause.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -4.89 ps on 5 clock-gate enables (best: +1.35 ps, run route-9) | run route-12 |
-| register-port clock | 5.0 ns, asynchronous | met | run route-12 |
-| hold at SS, TT and FF | slack >= 0 | +19.1 / +13.6 / +8.2 ps | run route-12 |
-| port registers | within 30 ps of their mean clock arrival | 56.4 ps at SS and 42.3 ps at FF in the own check; 46.0 / 39.3 / 35.7 ps at SS / TT / FF in sign-off against its bar of 45.45 ps (best: 36.4 ps at SS, run route-7) | run route-12 |
-| clock slew | 60 ps at TT | 51.7 ps | run route-12 |
-| read throughput | 35.2 GB/s | 35.204 GB/s | run route-12, bench run workload |
-| write throughput | 35.2 GB/s | 35.204 GB/s | run route-12, bench run workload |
-| request to remapped command | at most 5 cycles | 5 cycles | run route-12, bench run latency |
-| SLVT share | at most 32% of cells | 4.9% (4,580 of 92,684 cells) | run route-12 |
-| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-12 |
-| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-12 |
-| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-12 |
-| static IR drop | at most 3% (21 mV) per rail | VDD 7.7 mV (1.11%), VSS 12.8 mV (1.82%) at TT, 70.2 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-12 |
-| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist | run route-12 |
-| size | about 50,000 placed cells | 92,684 placed cells in sign-off's count, 78,860 after synthesis, `CHECK_LINES` 32 | run route-12 |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | -20.23 ps on 34 clock-gate enables (best: +1.35 ps in run route-9 and -4.89 ps in run route-12, both of the RTL of release 1.0) | run route-14 |
+| register-port clock | 5.0 ns, asynchronous | met | run route-14 |
+| hold at SS, TT and FF | slack >= 0 | +17.5 / +13.3 / +5.4 ps in both modes | run route-14 |
+| port registers | within 30 ps of their mean clock arrival | 48.8 ps at SS and 32.6 ps at FF in the own check; 37.4 / 30.8 / 26.5 ps at SS / TT / FF in sign-off, within its bar of 45.45 ps | run route-14 |
+| clock slew | 60 ps at TT | 61.12 ps on one pin, 1 of 21,668 over | run route-14 |
+| read throughput | 35.2 GB/s | 35.204 GB/s | run route-14, bench run workload |
+| write throughput | 35.2 GB/s | 35.204 GB/s | run route-14, bench run workload |
+| request to remapped command | at most 5 cycles | 5 cycles | run route-14, bench run latency |
+| SLVT share | at most 32% of cells | 4.9% (4,589 of 92,784 cells) | run route-14 |
+| outline | 2:1, 52% starting utilization | 134.7 x 267.3 um (36,013 um2), set at 52% from the synthesis of the 32-line RTL | run route-14 |
+| wide interfaces and register port | west edge, north edge | as specified, checked in CI | run route-14 |
+| layers | M1 to M7 | no shape on M8, M9, V7 or V8 in the routed GDS | run route-14 |
+| static IR drop | at most 3% (21 mV) per rail | VDD 7.21 mV (1.03%), VSS 7.04 mV (1.01%) at TT, 70.2 mW from the bench workload, fed at the die-edge supply pins (estimate: SRAM power as specified) | run route-14 |
+| scan shift | 100 MHz, full scan | eight chains, every one shifted through in a simulation of the routed netlist; every chain timed in the shift view | run route-14 |
+| size | about 50,000 placed cells | 92,784 placed cells in sign-off's count, 79,216 after synthesis, `CHECK_LINES` 32 | run route-14 |
 
 The RTL is frozen from commit ab92ed6 (`CHECK_LINES` 32). A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test, and
 its commit message names it. Commits 6cc063b and c5077a2 are such changes,
 for the failing bench cases of design review rows P1 to P6.
 
-What is closed in run route-12: hold at every corner and clock slew (the
-ECO now moves port registers onto leaf nets only, design review C13), the
-ECO's routing to zero violations within one `make signoff` (three
-attempts, the last two with routing obstructions beside a VSS via stack),
-the proof against the RTL on the routed netlist, the gate-level bench (every
-run from every start), and lock, placement, size, structure, design,
-crossings, equivalence, frozen, bench (16 of 16 runs), coverage (99.5% of
-lines, 98.8% of branches), mutants (96.7%, 95.0% in control logic), grid,
-LVS, parasitics, corners, power, IR drop, macros, exceptions, constrained,
-sdc, DRC, routing, electrical, goals and faults. DRC ran on 76 of the die's
-378 windows, which the command draws. The own checks passed on the same
-netlist and GDS, and each failed on its fault copies, except the port
-registers.
+What is closed in run route-14: hold at every corner in both modes, the
+port registers within sign-off's bar, the ECO's routing to zero violations
+(two attempts, the first stopped on a scan input without an access point),
+the proof against the RTL on the routed netlist, the gate-level bench, and
+lock, placement, size, structure, design, crossings, equivalence, frozen,
+bench (16 of 16 runs), coverage (99.5% of lines, 99.1% of branches),
+mutants (96.7%, 95.0% in control logic), grid, LVS, parasitics, corners,
+power, IR drop, macros, exceptions, constrained, sdc, DRC, routing,
+electrical, goals and faults. DRC ran on 76 of the die's 378 windows, which
+the command draws. The own checks passed on the same netlist and GDS, and
+each failed on its fault copies, except the port registers.
 
-What is open: setup on five clock-gate enables of the read tracker, whose
-gate is clocked 180 ps before the gated register that launches the path;
-two port registers over sign-off's bar at SS, which the ECO did not move;
-the port registers against the specification's 30 ps; mutants 12 and 99,
-which change no port; and the bench's register-port race.
+What is open: setup on 34 clock-gate enables of the read tracker, whose
+gate is clocked about 150 ps before the register that launches the path
+and whose driver the ECO's repair cloned on estimated wires; clock slew on
+one leaf net that the ECO's port register moves load; the port registers
+against the specification's 30 ps; mutants 12 and 99, which change no
+port; and the bench's register-port race.
 
-`runs/signoff.csv` holds the figures of both sign-offs of run route-12 as
-`signoff run --record` wrote them, and `runs/route-12/record.rst`,
-`runs/route-11/record.rst`, `runs/route-9/record.rst`,
-`runs/route-8/record.rst` (the port registers' own clock, which failed once
-routed), `runs/route-7/record.rst` and `runs/eco-4/record.rst` give the
-reports behind them. The integration notes and the hand-off views cite run
-route-12. The block is about 1.8 times the planned size, mostly in the read
-tracker and the check-byte cache's control, the hold buffers and the clock
-tree.
+`runs/signoff.csv` holds the figures of both sign-offs of run route-14 as
+`signoff run --record` wrote them, and `runs/route-14/record.rst`,
+`runs/route-12/record.rst`, `runs/route-11/record.rst`,
+`runs/route-9/record.rst`, `runs/route-8/record.rst` (the port registers'
+own clock, which failed once routed), `runs/route-7/record.rst` and
+`runs/eco-4/record.rst` give the reports behind them. The hand-off views
+and the shift paragraph of the integration notes cite run route-14, and
+the notes' other figures still cite run route-12. The block is about 1.8
+times the planned size, mostly in the read tracker and the check-byte
+cache's control, the hold buffers and the clock tree.
 
 ## Layout of the repository
 
