@@ -46,136 +46,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
-# port registers back to the mean
-# Routing left a few ungated port registers up to 82 ps after the mean
-# arrival of the port registers (run route-3), because their leaves sit at
-# the bottom of the register tree's longest branch. Each ungated port
-# register more than 25 ps from the mean moves to the nearby ungated leaf
-# whose arrival comes closest to the mean, if that is within 20 ps, and
-# each leaf takes at most three. Gated port registers stay under their clock
-# gate.
-source $::env(IECC_FLOW_DIR)/port_registers.tcl
-
-proc iecc_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc iecc_output_arrival {inst} {
-  return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise]
-}
-
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(sch|phy)_} [$bterm getName]]} {
-    foreach name [port_registers $bterm] {
-      dict set port_registers $name [$block findInst $name]
-    }
-  }
-}
-set total 0.0
-dict for {name inst} $port_registers {
-  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-  dict set port_arrivals $name $arrival
-  set total [expr {$total + $arrival}]
-}
-set port_mean [expr {$total / [dict size $port_registers]}]
-
-# ungated leaves: nets below clk through buffers alone
-set ungated [list [[$block findBTerm clk] getNet]]
-for {set index 0} {$index < [llength $ungated]} {incr index} {
-  foreach iterm [[lindex $ungated $index] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend ungated [$pin getNet]
-        }
-      }
-    }
-  }
-}
-# Only nets that feed no buffer are leaves. A register hung on a net of the
-# trunk sees the slew of a long wire (run route-11: 74.7 ps at TT on
-# command_arbiter.skid_addr[8], moved to clknet_5_26_0_clk_regs).
-set leaves {}
-foreach net [lrange $ungated 1 end] {
-  set trunk 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-      set trunk 1
-    }
-  }
-  if {$trunk} {
-    continue
-  }
-  set driver [iecc_driver $net]
-  dict set leaves [$net getName] [list $net $driver [iecc_output_arrival $driver] 0]
-}
-
-# The latest registers choose first. In run route-12 the leaves near the
-# command links were taken by registers 25 to 35 ps late, and the four
-# latest (441 to 444 ps against a mean of 387.4 ps) stayed where they were.
-# A register more than 40 ps from the mean, near sign-off's bar, looks on to
-# 60 um where every leaf within 40 um is late. In run route-12
-# write_buffer.skid_valid and write_buffer.out_valid sat 0.8 um from their
-# leaf's driver at 441 ps, and the nearest leaves near the mean were 40 to
-# 55 um away. Registers closer to the mean keep to 40 um, because on a test
-# of route-12's database three that went 45 to 60 um had 62 to 66 ps of
-# clock slew at SS.
-set dbu [$block getDbUnitsPerMicron]
-set order {}
-dict for {name arrival} $port_arrivals {
-  lappend order [list $name [expr {abs($arrival - $port_mean)}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $order] {
-  set name [lindex $entry 0]
-  set inst [dict get $port_registers $name]
-  set arrival [dict get $port_arrivals $name]
-  set iterm [$inst findITerm CLK]
-  set current [$iterm getNet]
-  if {abs($arrival - $port_mean) <= 25.0 || ![dict exists $leaves [$current getName]]} {
-    continue
-  }
-  set wire_delay [expr {$arrival - [lindex [dict get $leaves [$current getName]] 2]}]
-  set box [$inst getBBox]
-  set best ""
-  set reaches [list [expr {40.0 * $dbu}]]
-  if {abs($arrival - $port_mean) > 40.0} {
-    lappend reaches [expr {60.0 * $dbu}]
-  }
-  foreach reach $reaches {
-    dict for {leaf item} $leaves {
-      lassign $item net driver driver_arrival added
-      set driver_box [$driver getBBox]
-      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
-      if {$distance > $reach || $added >= 3 || abs($driver_arrival + $wire_delay - $port_mean) > 20.0} {
-        continue
-      }
-      set cost [expr {abs($driver_arrival + $wire_delay - $port_mean) + 0.2 * $distance / $dbu}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $leaf $driver_arrival]
-      }
-    }
-    if {$best ne ""} {
-      break
-    }
-  }
-  if {$best eq ""} {
-    continue
-  }
-  lassign $best cost leaf driver_arrival
-  set net [lindex [dict get $leaves $leaf] 0]
+# port registers back to the mean, on leaves chosen in a session of its own
+# (flow/eco_moves.tcl), which estimates their clock slew
+set plan [open $::env(IECC_MOVES)]
+while {[gets $plan line] >= 0} {
+  lassign [split $line "\t"] name leaf
+  set iterm [[$block findInst $name] findITerm CLK]
+  set from [[$iterm getNet] getName]
   $iterm disconnect
-  $iterm connect $net
-  dict set leaves $leaf [lreplace [dict get $leaves $leaf] 3 3 [expr {[lindex [dict get $leaves $leaf] 3] + 1}]]
-  utl::info FLW 922 [format "%s moved from %s to %s, %.1f ps to about %.1f ps (port mean %.1f ps)" \
-    $name [$current getName] $leaf $arrival [expr {$driver_arrival + $wire_delay}] $port_mean]
+  $iterm connect [$block findNet $leaf]
+  utl::info FLW 922 "$name moved from $from to $leaf"
 }
+close $plan
 
 # clock slew
 # The ECO leaves the clock network as the flow routed it. It used to move a
@@ -215,6 +97,14 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 # -5.6 ps (133.5 ps on that stage against 121.6 ps with the swap of
 # threshold voltage alone on the kept wire).
 set ::env(SKIP_PIN_SWAP) 1
+# Setup is repaired by threshold-voltage swaps and upsizing alone. Both keep
+# every net's pins, so the repair times them on the extracted wires. A
+# buffer or a copied gate makes a net that has no parasitics in this
+# session. In run route-14 the repair copied the AO33 that drives the read
+# tracker's slot enables, saw +10.57 ps on the new nets without wires, and
+# once they were routed the gate enables missed by 20.23 ps, where the
+# routed database before the ECO had them at -3.5 ps.
+set ::env(SETUP_MOVE_SEQUENCE) "vt_swap,sizeup"
 # The repair can stop on a net whose global route it cannot rebuild
 # (RSZ-0074, on the ECO of run route-8 after 40 moves); the moves made up
 # to then stand, and hold repair follows.
