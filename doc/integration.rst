@@ -9,15 +9,14 @@ a core reset that also resets the scheduler and the PHY-side port, and both
 supply rails at the contacts listed below.
 
 The hand-off views and reports of the current design come from run
-route-14, one ``make signoff`` of the RTL with the mends of design review
-rows P1 to P7, continued once in its own build folder after a stop, and
-``make handoff-reports HANDOFF_RUN=route-14`` after it. Its sign-off passed
-every check but two: setup at -20.23 ps at SS on 34 clock-gate enables
-inside the read tracker, and clock slew at TT at 61.12 ps on one clock pin,
-against 60 ps. The block is therefore not signed off, and its record in
-``runs/`` gives both misses. Where these notes name run route-12, the
-release run of 1.0, the figure is of the RTL before those mends and has not
-yet been taken again from run route-14.
+route-15, one ``make signoff`` of the RTL with the mends of design review
+rows P1 to P7 and of the timing ECO of commit b1cf8a2, and
+``make handoff-reports HANDOFF_RUN=route-15`` after it. Both of its
+sign-offs passed every check. One of the project's own checks failed: the
+west edge port registers lie 52.0 ps at SS from their mean clock arrival,
+against the 30 ps of the specification (Clocks and resets). The block is
+therefore not signed off in full, and its record in ``runs/`` gives the
+miss.
 
 Outline and orientation
 -----------------------
@@ -85,7 +84,7 @@ on the west and east edges and west to east on the north edge, the west
 edge in the abutting neighbour's order. The placement script reads that
 file, and the same file is the source of any full pin list, which is
 generated from it and committed with its generator rather than typed. The
-positions below are those of the abstract of run route-12, whose 1,232
+positions below are those of the abstract of run route-15, whose 1,232
 signal pins stand where they stood in run route-6.
 
 .. list-table::
@@ -273,10 +272,9 @@ pass without any delay from the block. The paths from ``rst_n`` and
 period and have no hold check, because both resets are asserted
 asynchronously and released through synchronizers.
 
-In run route-12 every path from or to a port met its inside share in both
-modes at every corner. The only setup miss, -4.89 ps at SS, lies inside the
-block, on five clock-gate enables of the read tracker, and does not involve
-a port. Hold was met at every corner, with +8.2 ps at FF as the worst. No clock-gate enable
+In run route-15 every path from or to a port met its inside share in both
+modes at every corner, and setup and hold were met at every corner, with
++10.05 ps of setup at SS and +4.2 ps of hold at FF as the worst. No clock-gate enable
 depends on an input port in the same cycle (specification, section
 Clocking).
 
@@ -308,7 +306,7 @@ The port budgets count from the edge at the port registers, which is the
 edge at the ``clk`` pin delayed by the block's insertion delay. For the
 neighbour to keep its whole budget, the SoC's clock must reach the
 neighbour's registers that much later than the block's ``clk`` pin. The
-arrivals of run route-12 at the slow corner, on the flow's extraction of
+arrivals of run route-15 at the slow corner, on the flow's extraction of
 the ECO's result, are as follows.
 
 .. list-table::
@@ -323,34 +321,35 @@ the ECO's result, are as follows.
      - spread (ps)
    * - scheduler port registers
      - 617
-     - 353.2
+     - 364.8
      - 384.3
-     - 441.3
-     - 57.0
+     - 436.5
+     - 52.2
    * - PHY-side port registers
-     - 609
-     - 366.1
-     - 387.1
-     - 442.1
-     - 55.0
+     - 614
+     - 364.8
+     - 384.7
+     - 434.1
+     - 49.4
    * - all registers on ``clk``
-     - 21,587
-     - 298.1
-     - 396.2
-     - 457.9
-     - 98.2
+     - 21,599
+     - 292.7
+     - 396.3
+     - 463.7
+     - 103.6
 
 The spread is the largest distance from the mean. The latest port
-registers, at the ends of the register tree's longest branches, lie 56.4 ps
-after the mean of all 1,225 west edge port registers, against the 30 ps that
-the inside shares allow (42.3 ps at FF). Sign-off of the same run measures
-46.0 ps from the mean at SS, over its own bar of 45.45 ps on two registers,
-and 39.3 and 35.7 ps at TT and FF. With these arrivals every port path
-still met its inside share (Port budgets). The SRAM clock pins hang on the register tree, and paths
-through the macros are estimates, because the macros' pin loads and timing
-come from their typical-only views. The ``reg_clk`` registers are clocked
-between 129.4 and 141.7 ps after the ``reg_clk`` pin at SS (mean 138.9 ps). These are the figures of the release run, whose Liberty
-views the SoC reads for its own timing of the boundary.
+registers, at the ends of the register tree's longest branches, lie 52.0 ps
+after the mean of all 1,230 west edge port registers, against the 30 ps that
+the inside shares allow (40.0 ps at FF). Sign-off of the same run measures
+40.4 ps from the mean at SS, within its own bar of 45.45 ps, and 36.5 and
+33.2 ps at TT and FF. The latest is ``read_tracker.fifo_tail[1]``. With these arrivals
+every port path still met its inside share (Port budgets). The SRAM clock
+pins hang on the register tree, and paths through the macros are estimates,
+because the macros' pin loads and timing come from their typical-only views.
+The ``reg_clk`` registers are clocked between 129.8 and 143.8 ps after the
+``reg_clk`` pin at SS (mean 139.8 ps). The Liberty views that the SoC reads
+for its own timing of the boundary are of the same run.
 
 Resets
 ~~~~~~
@@ -429,8 +428,11 @@ Scan
 ----
 
 The block is full scan apart from the flops of its reset synchronizers, with
-eight chains that never cross between clocks. Both ends of every chain lie
-near the scan pins on the east edge.
+eight chains that never cross between clocks. The chains are ordered by
+placement, so their first and last flops lie with their logic and not at
+the scan pins on the east edge. In run route-15 one of the 16 chain ends
+lies within 20 um of its pin, and the end of the ``reg_clk`` chain
+(``regs.ack``, near the north edge) lies 186 um from ``scan_out[7]``.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +443,7 @@ near the scan pins on the east edge.
      - length
    * - ``scan_in[6:0]`` to ``scan_out[6:0]``
      - ``clk``
-     - 3,081 or 3,082 flops each
+     - 3,083 or 3,084 flops each
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``reg_clk``
      - 77 flops
@@ -452,7 +454,7 @@ drives the test enable of every clock gate, so gated flops shift as well.
 The kit's scan flop has only an inverted output, so every stage inverts the
 shifted data, and a chain of odd length returns its pattern inverted. The
 pattern generator takes each chain's length and polarity from the routed
-netlist of the release run.
+netlist of the hand-off views.
 
 In functional mode ``scan_en`` must be held low, and the scan inputs are
 then ignored. Every chain ends on the register behind a control output
@@ -460,7 +462,7 @@ then ignored. Every chain ends on the register behind a control output
 ``phy_cmd_valid``, ``phy_wdata_valid``, ``phy_rdata_ready``, a bit of
 ``sch_rdata_error``, ``reg_ack``, ``reg_error`` or ``reg_irq``), so every
 ``scan_out`` is known after either reset. The four-state simulation of the
-routed netlist of run route-12 found every control output and every
+routed netlist of run route-15 found every control output and every
 ``scan_out`` known after each reset, and a simulation of that netlist
 shifted through all eight chains.
 
@@ -512,12 +514,12 @@ gate at the 10 ns shift period against ``clk``. This includes the two gates
 of ``reg_clk``, whose check therefore assumes that both clocks are in phase
 during shift.
 
-In run route-14 sign-off met hold at every corner in both modes, the paths
+In run route-15 sign-off met hold at every corner in both modes, the paths
 from the scan inputs included. The worst, into the scan input of
-``command_arbiter.skid_addr[25]``, met it at FF by 5.4 ps in both modes, and
-the worst from ``scan_in[0]`` met it at SS by 10.8 ps. The shift view
-``iecc_shift.sdc`` and the ``shift`` port reports of that run were made from
-these constraints, so they time every chain. No path in them is violated at
+``write_buffer.order_transferred[0]``, met it at FF by 4.2 ps in both
+modes, and the worst from ``scan_in[0]`` met it at SS by 8.5 ps. The shift
+view ``iecc_shift.sdc`` and the ``shift`` port reports of that run were made
+from these constraints, so they time every chain. No path in them is violated at
 SS, TT or FF, and the path from ``scan_en`` to the test enables of the clock
 gates met setup at SS with 3.50 ns of slack.
 
@@ -605,23 +607,22 @@ corner, about 197 mA a rail (run ir-2).
      - of 0.7 V
      - left to the SoC
    * - ``VDD``
-     - 7.74 mV
-     - 1.11%
-     - 13.26 mV
+     - 7.21 mV
+     - 1.03%
+     - 13.79 mV
    * - ``VSS``
-     - 12.77 mV
-     - 1.82%
-     - 8.23 mV
+     - 7.04 mV
+     - 1.01%
+     - 13.96 mV
 
 These figures come from sign-off's ir check of the routed layout of run
-route-12, at TT with 70.2 mW from the activity of the bench's workload run
+route-15, at TT with 70.2 mW from the activity of the bench's workload run
 and the supply fed at the die-edge contacts. They are estimates, because the SRAMs have
 typical-only views and are taken at their estimated power of 2.0 mW for a
 64x256 or 256x64 macro and 0.4 mW for a 64x28 macro on top of their Liberty
 power. They supersede the 17.6 mV on ``VDD`` and 17.7 mV on ``VSS`` of run
 ir-2, which was estimated on the placed design before the clock tree and
-routing. The SoC takes its share from these figures, which are those of the
-release run.
+routing. The SoC takes its share from these figures.
 
 Layer use
 ---------
@@ -670,9 +671,10 @@ carry both signal routing and the supply grid.
      - 30%
 
 The M6 and M7 pairs leave 7 of every 28 tracks to signals. Global routing of
-run route-12 used 19.5% of what remains on M6 and 11.8% on M7, without
-overflow. Nothing is drawn above M7. The layer check of the routed GDS of
-run route-12 (the ECO's result) found zero shapes on M8, M9, V7 and V8 in every cell. The three
+run route-15, whose flow stages before the ECO are those of run route-14,
+used 19.6% of what remains on M6 and 9.6% on M7, without overflow. Nothing
+is drawn above M7. The layer check of the routed GDS of run route-15 (the
+ECO's result) found zero shapes on M8, M9, V7 and V8 in every cell. The three
 SRAM masters are empty cells in that GDS, so the check covers the block's own
 shapes, and the masters' abstracts use M1 to M4 only.
 
@@ -687,9 +689,9 @@ when a report cannot be made: an input is missing, the routed database,
 GDS or the constraints of a mode differ from the files whose digests
 sign-off recorded, the view of a mode is older than its constraints, or the
 layer check is older than the GDS or did not pass. Every file below comes
-from the ECO's result of run route-14, whose ``make signoff`` wrote the views
+from the ECO's result of run route-15, whose ``make signoff`` wrote the views
 and sign-off's files, and the reports were made on its build folder
-afterwards (``make handoff-reports HANDOFF_RUN=route-14``).
+afterwards (``make handoff-reports HANDOFF_RUN=route-15``).
 
 .. list-table::
    :header-rows: 1
@@ -702,58 +704,58 @@ afterwards (``make handoff-reports HANDOFF_RUN=route-14``).
    * - ``iecc.gds``
      - routed layout on M1 to M7; the three SRAM masters are empty cells
      - all
-     - ``make handoff``, run route-14
+     - ``make handoff``, run route-15
    * - ``check_gds_layers.log``
      - the layer check of that GDS, with zero shapes on M8, M9, V7 and V8
      - all
-     - ``make check-gds-layers``, run route-14
+     - ``make check-gds-layers``, run route-15
    * - ``iecc.lef``
      - abstract with the signal pins in the pin order, ``VDD`` and ``VSS``
        at every strap end listed under Supply, and an obstruction over the
        whole die on M1 to M7
      - all
-     - ``make handoff``, run route-14
+     - ``make handoff``, run route-15
    * - ``iecc_slow.lib``, ``iecc_fast.lib``
      - timing model of the block, each written in a session of its own
      - ``func``, SS and FF
-     - ``make handoff``, run route-14
+     - ``make handoff``, run route-15
    * - ``iecc.v``
      - netlist of the routed database, without fill and tap cells
      - all
-     - ``make handoff``, run route-14
+     - ``make handoff``, run route-15
    * - ``iecc.spef``
      - parasitics extracted by the flow, with which the Liberty views were
        written
      - all
-     - ``make handoff``, run route-14
+     - ``make handoff``, run route-15
    * - ``iecc_SS.spef``, ``iecc_TT.spef``, ``iecc_FF.spef``
      - parasitics extracted by sign-off for the corner
      - SS, TT, FF
-     - ``make signoff``, run route-14
+     - ``make signoff``, run route-15
    * - ``iecc_func.sdc``, ``iecc_shift.sdc``
      - constraints of the mode as the timer holds them after the clock tree,
        with the port delays counted from the mean clock arrival
      - ``func``, ``shift``
-     - ``make handoff``, run route-14
+     - ``make handoff``, run route-15
    * - ``timing/MODE_CORNER_setup.rpt``, ``timing/MODE_CORNER_hold.rpt``
      - sign-off's worst setup and hold paths
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make signoff``, run route-14
+     - ``make signoff``, run route-15
    * - ``timing/ports_MODE_CORNER.rpt``
      - worst setup and hold path into and out of each port group
        (scheduler, PHY-side port, register port, scan)
      - ``func`` and ``shift`` at SS, TT and FF
-     - ``make handoff-reports``, run route-14
+     - ``make handoff-reports``, run route-15
    * - ``ir/ir_drop.rpt``
      - worst static drop of each rail and the instances with the largest
        drop, in mV and in percent of 0.7 V
      - TT
-     - ``make handoff-reports``, run route-14
+     - ``make handoff-reports``, run route-15
    * - ``ir/ir_drop.png``
      - worst drop of each rail in 2 um bins over the die, with a colour
        scale in mV
      - TT
-     - ``make handoff-reports``, run route-14
+     - ``make handoff-reports``, run route-15
 
 The kit has one set of extraction rules, so the three sign-off SPEF files
 hold the same parasitics. The port reports are made in OpenROAD from the

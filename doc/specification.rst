@@ -898,24 +898,23 @@ after the tree.
 Routing moves the arrivals again. On the routed layout of run route-6, four
 ungated port registers at the end of the register tree's longest branch came
 60 ps after the mean, and every other port register lay within 31 ps of it.
-The timing ECO is written to move every ungated
-port register that lies more than 25 ps from the mean, on the extracted
-parasitics, to the ungated leaf within 40 um whose arrival comes within 20 ps
-of the mean, at most three registers a leaf. A leaf is a net of the
-register tree that feeds no buffer. The latest registers choose first, and
-a register more than 40 ps from the mean looks on to 60 um when every leaf
-within 40 um is late. Registers closer to the mean keep to 40 um, because
-the longer clock wire costs slew (62 to 66 ps at SS for three registers
-moved 45 to 60 um on a test of route-12's database). In run route-11 the ECO also took trunk
-nets as targets, and 21 of its 73 moves went to them. Their added load gave
-74.7 ps of clock slew at TT, and sign-off found 33 hold misses at FF, the
-worst of them captured below such a net. Only leaves are targets now. In
-run route-12 the ECO made 55 moves, all to leaves, and sign-off found 51.7
-ps of clock slew at TT and hold met at every corner. The port registers
-still spread 56.4 ps at SS in the flow's extraction and 46.0 ps in
-sign-off, which puts two registers over sign-off's bar of 45.45 ps. Those
-two were not moved: leaves near the mean were taken by registers closer to
-it, and none lay within 40 um of ``write_buffer.skid_valid``. A gated port register stays
+The timing ECO moves every ungated port register that lies more than 25 ps
+from the mean, on the extracted parasitics, to the ungated leaf within 40 um
+whose arrival comes within 20 ps of the mean, at most three registers a
+leaf. A leaf is a net of the register tree that feeds no buffer, so a moved
+register never sees the slew of a trunk net. The latest registers choose
+first, and a register more than 40 ps from the mean looks on to 60 um when
+every leaf within 40 um is late. A move hangs a new branch on its leaf,
+whose own sinks lie within about 10 um of the driver, so the moves are
+planned in rounds. After each round every leaf is estimated from placement,
+and the round's moves on a leaf are taken back where a moved register's
+clock estimates over 50 ps at SS. Those registers try other leaves in the
+next round, and after four rounds a register without a leaf stays where it
+is. In run route-14, which had no such bound, the routed slew of the 100
+moved registers was 0.88 to 1.31 times this estimate, and
+``command_arbiter.skid_addr[25]``, 57 um from its new leaf's driver, had
+67.1 ps at SS and 61.12 ps at TT, over sign-off's 60 ps. At 1.31 times,
+50 ps is 65.5 ps at SS and about 60 ps at TT. A gated port register stays
 under its clock gate. The ECO does not move clock buffers: in run route-7
 the ten leaf buffers that it moved to the middle of their registers were
 routed again with detours (one input net grew from 14 to 181 um of wire),
@@ -1154,21 +1153,20 @@ Timing ECO
 The last setup, hold and slew misses are fixed on the routed database by a
 scripted ECO (``make eco``), which writes the flow variant ``eco``. It reads
 the flow's constraints and the parasitics that the flow's final report
-extracted, moves port registers as stated in Clocking, and
-repairs slew and capacitance without margin, setup to a margin of 10 ps with
-at most 100 moves on the worst endpoint and no pin swaps, and hold with a
-margin of 10 ps.
-Without the setup margin the ECO of run route-9 left sign-off's worst path,
-the late lookup, at +1.35 ps. Buffer removal is left out of the setup repair,
-because with the margin it crashed on route-9's database. The parasitics are those
-of the routed wires, so the 20% slew margin of the flow's estimates does not
-apply. Nets that the repair creates have no parasitics in its session, so a
-buffer that it adds is judged without its wire. With the margin, 18 nets
-that met both limits were buffered and came out of routing with slews up to
-698 ps and setup at -122 ps (run eco-3). For the same reason pin swaps are
-left out. In run route-12 the repair swapped two inputs of an AOI211 on the
-read tracker's clock-gate enables and saw +10.2 ps, and after routing the
-path missed by 4.89 ps. Only new,
+extracted, moves port registers as stated in Clocking, and repairs slew and
+capacitance without margin, setup to a margin of 10 ps by threshold-voltage
+swaps and upsizing with at most 100 moves on the worst endpoint, and hold
+with a margin of 10 ps. Both setup moves keep every net with its pins, so
+the repair times them on the extracted wires. The repair neither buffers,
+copies gates nor swaps pins, because a net that it creates or rewires has
+no parasitics in its session and is judged without its wire. Buffers added
+to 18 nets that met both limits came out of routing with slews up to 698 ps
+and setup at -122 ps (run eco-3), a pin swap seen at +10.2 ps missed by
+4.89 ps once routed (run route-12), and a copy of the AO33 that drives the
+read tracker's slot enables, seen at +10.57 ps, missed by 20.23 ps once
+routed (run route-14). Buffer removal is left out, because with the margin
+it crashed on route-9's database. The parasitics are those of the routed
+wires, so the 20% slew margin of the flow's estimates does not apply. Only new,
 resized and moved cells are legalized, and every other cell stays where it
 is. The nets of those cells, every net that gained or lost a pin and every
 net that the repair's incremental global routing touched then lose their
@@ -1187,8 +1185,7 @@ routed layout back with violations at almost every shape (run eco-1 counted
 pin outside the 7 by 7 gcell window of the pin's preferred access point is
 routed again as well, because the router's first pass otherwise stops on
 that pin (DRT-1231). The stage fails on any router violation, antenna
-violation or unrouted net. The flow's last stage then writes the final
-database, netlist, parasitics and GDS of the variant.
+violation or unrouted net.
 
 If the first pass still stops on DRT-1231, the stage is run again from the
 repaired database with the wires of the named pins' nets removed as well, up
@@ -1218,14 +1215,22 @@ own routing had left, between ``net23318`` and a VSS via-stack pad on M3.
 The second attempt obstructed the violation's box on the pad's east side,
 and the net took the west side and shorted with the pad. The third attempt,
 with both sides obstructed, routed clean. Each attempt takes about 33
-minutes, which is why the first attempt now starts from the flow's report
-and covers the whole pad. The ECO's
-setup repair saw the read tracker's clock-gate enables at +10.2 ps before
-its routing, which reroutes the 573 nets that the repair changed and 4,069
-kept nets whose wires end outside their pins' access windows. After
-routing they missed by 4.89 ps at SS in the flow's extraction and in
-sign-off. The ECO has no setup repair on the parasitics of its own
-routing.
+minutes, which is why the first attempt starts from the flow's report and
+covers the whole pad.
+
+Setup that the routed result still misses is repaired on the result's own
+extraction, which runs in a session of its own so that the database's wires
+are never re-encoded. The repair swaps cells from LVT to SLVT, to a margin
+of 5 ps. An LVT cell and its SLVT twin share one footprint and one pin
+layout, so a swap keeps every wire and the repair is exact on the routed
+parasitics. Each step takes the worst failing endpoint and swaps the cell on
+its path that gains it most. The stage stops with an error if the worst
+hold slack fell below zero with the swaps or if a net lost its wire, and it
+reports every register clock pin over 60 ps at SS. The flow's last stage
+then writes the final database, netlist, parasitics and GDS of the variant.
+In run route-15 the routed ECO result stood at -0.64 ps at SS, and one
+swap took it to +10.05 ps with hold unchanged, which sign-off measured as
+well.
 
 The stage first ran to its end on run route-6 (run eco-3). Without the
 slew margin (run eco-4) it added 109 hold buffers, moved four port registers

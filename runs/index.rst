@@ -265,3 +265,12 @@ corners and the flow's constraints, as their records say.
      - 0 (ECO's router, second attempt; 1 in the flow's routing)
      - 15,263 (routed)
      - `route-14 <route-14/record.rst>`__
+   * - route-15
+     - make signoff of commit b1cf8a2 (timing ECO timed on the routed wires) on a copy of route-14's build folder, the flow's stages before the ECO kept; SIGNOFF PASS in both sign-offs, the own port register check failed
+     - +10.05 (sign-off, ECO's result)
+     - 0 (sign-off)
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (ECO's router, second attempt; 1 in the flow's routing)
+     - 15,263 (routed)
+     - `route-15 <route-15/record.rst>`__
