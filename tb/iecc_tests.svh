@@ -1494,6 +1494,71 @@ task automatic test_error_counts();
   check_registers();
 endtask
 
+// error counts kept apart by counter set: each error waits until the one before it has been written, so every count
+// comes back from the counter macros' words of its own set and none from a pending update; five rows in four sets,
+// two of them sharing set 20 and two sharing the tag 31h in sets 20 and 41, each reach the threshold on their third
+// error and not before
+task automatic test_counter_sets();
+  row_t rows [5] = '{23'h00_0C54, 23'h00_0C95, 23'h00_0CE8, 23'h00_0D14, 23'h00_0C69};
+  int waited = 0;
+
+  configure_core(10'd3);
+  enable_core(1);
+
+  foreach (rows[r]) begin
+    for (int k = 0; k < 32; k++) preload_burst(row_address(rows[r], 5'(k)), random_burst());
+    flip_data_bit(row_address(rows[r], 5'd2), r % 2, r % 4, 7 + 9 * r);
+  end
+
+  // two errors in every row, one at a time, in the same order each round
+  for (int round = 0; round < 2; round++) begin
+    foreach (rows[r]) begin
+      read_burst(row_address(rows[r], 5'd2));
+      wait_quiet();
+    end
+    foreach (rows[r]) check_table_set(set_of_row(rows[r]));
+    check_register(REG_NEXT_SPARE);
+    check_status_idle();
+  end
+  if (model.queue.size() != 0 || model.copy_active.size() != 0)
+    fail("the reference model offered a row below the threshold");
+  check_log(1);
+
+  // the third error of each row offers it; each row's copy is checked before the next row's error
+  foreach (rows[r]) begin
+    read_burst(row_address(rows[r], 5'd2));
+    waited = 0;
+    while (model.copy_active.size() == 0 && model.queue.size() == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 2000) fail($sformatf("the reference model did not offer row %h at its third error", rows[r]));
+    waited = 0;
+    while ((model.copy_active.size() != 0 || model.queue.size() != 0) && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 40000) fail($sformatf("the copy of row %h does not end", rows[r]));
+    wait_quiet(200);
+    check_table_set(set_of_row(rows[r]));
+    check_register(REG_NEXT_SPARE);
+    check_status_idle();
+  end
+
+  // retired rows read from their spares and count nothing
+  foreach (rows[r])
+    for (int k = 0; k < 32; k++) read_burst(row_address(rows[r], 5'(k)));
+  wait_quiet();
+  foreach (rows[r]) check_table_set(set_of_row(rows[r]));
+  check_register(REG_NEXT_SPARE);
+
+  flush_cache();
+  compare_dram();
+  check_log(0, 1);
+  check_irq();
+  check_registers();
+endtask
+
 // a row copy whose row and spare lines miss in sets with both ways dirty, behind a slow PHY
 task automatic test_copy_writebacks();
   configure_core();
