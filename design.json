@@ -57,7 +57,6 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=error_counts",
-      "+test=counter_sets",
       "+test=copy_writebacks +seed=9"
     ]
   },

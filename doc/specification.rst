@@ -1302,13 +1302,16 @@ PHY does and checks the memory contents in all runs. A run is chosen with
    * - ``random``
      - constrained random traffic with errors and register accesses
      - scoreboard against the reference model
-   * - ``counter_sets``
-     - corrected errors in five rows, one error at a time with the block
-       idle in between, two rows in one counter set and two rows with one
-       tag in two sets, threshold 3
-     - no row offered before its third error and each offered at it: the
+   * - ``error_counts``
+     - corrected errors in three rows, two of them in one counter set, most
+       read back to back, with threshold 5; then corrected errors in five
+       other rows, one error at a time with the block idle in between, two
+       rows in one counter set and two rows with one tag in two sets, with
+       threshold 3
+     - no row offered below its threshold and each offered at it: the
        indirection table, ``NEXT_SPARE`` and ``STATUS`` after each round of
-       errors and after each copy, then reads of the retired rows
+       errors and after each copy, ``STATUS`` during a copy, then reads of
+       the retired rows
    * - ``copy_writebacks``
      - two row copies whose row and spare lines miss in sets with both ways
        dirty, a slow PHY, reads and writes of the row during the copy, with

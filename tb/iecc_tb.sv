@@ -829,7 +829,6 @@ module iecc_tb;
       "reg_port": test_reg_port();
       "random": test_random();
       "error_counts": test_error_counts();
-      "counter_sets": test_counter_sets();
       "copy_writebacks": test_copy_writebacks();
       default: fail($sformatf("no test named %s", test_name));
     endcase

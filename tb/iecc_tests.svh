@@ -1387,7 +1387,7 @@ task automatic test_random();
   check_registers();
 endtask
 
-// exact error counts through the threshold, both counter ways, and STATUS during copies
+// exact error counts through the threshold, both counter ways, and STATUS during copies, then counts_one_at_a_time
 task automatic test_error_counts();
   row_t first = 23'h00_0A05;
   row_t second = 23'h00_0B45;
@@ -1492,18 +1492,19 @@ task automatic test_error_counts();
   check_log(0, 1);
   check_irq();
   check_registers();
+
+  counts_one_at_a_time();
 endtask
 
 // error counts kept apart by counter set: each error waits until the one before it has been written, so every count
 // comes back from the counter macros' words of its own set and none from a pending update; five rows in four sets,
 // two of them sharing set 20 and two sharing the tag 31h in sets 20 and 41, each reach the threshold on their third
-// error and not before
-task automatic test_counter_sets();
+// error and not before; runs with the block enabled and retiring automatically, after test_error_counts
+task automatic counts_one_at_a_time();
   row_t rows [5] = '{23'h00_0C54, 23'h00_0C95, 23'h00_0CE8, 23'h00_0D14, 23'h00_0C69};
   int waited = 0;
 
-  configure_core(10'd3);
-  enable_core(1);
+  write_register(REG_THRESHOLD, 32'd3);
 
   foreach (rows[r]) begin
     for (int k = 0; k < 32; k++) preload_burst(row_address(rows[r], 5'(k)), random_burst());
@@ -1538,7 +1539,10 @@ task automatic test_counter_sets();
       @(posedge clk);
       waited++;
     end
-    if (waited == 40000) fail($sformatf("the copy of row %h does not end", rows[r]));
+    if (waited == 40000) begin
+      fail($sformatf("the copy of row %h does not end", rows[r]));
+      finish_run();
+    end
     wait_quiet(200);
     check_table_set(set_of_row(rows[r]));
     check_register(REG_NEXT_SPARE);
